@@ -1,0 +1,218 @@
+Frame processing and arithmetic
+===============================
+
+Crozon-CPR stores each frame, estimates its carrier phase in four passes and
+rotates it in a fifth. This page defines every result bit-exactly. The
+reference model (``model/crozon_model.py``) follows it line by line, and the
+testbench compares the RTL's output with the model's. Cycle timing is not part
+of this definition, because each pass starts only when the previous pass's
+track is complete.
+
+Notation
+--------
+
+All values are integers. ``>>`` is an arithmetic shift (floor division by a
+power of two), ``sat12(x)`` clamps to -2048..2047, ``wrap16(x)`` is ``x mod
+65536`` and ``s16(x)`` is ``wrap16(x)`` read as a signed 16-bit number.
+Phases are in units of 2^-16 turn.
+
+Frame format
+------------
+
+A frame is a sequence of entries. Entry 0 is the PL header (90 symbols: 26 SOF
+symbols, then 64 PLS-code symbols). Data slots of 90 symbols follow. When the
+frame's pilot flag is set, a pilot block of 36 symbols follows every 16th data
+slot, provided that more symbols follow. The frame ends at the beat that
+carries ``tlast``, so the last entry can be short.
+
+.. table:: Entry kinds
+
+   ====== ======= ============ ======================= ================
+   kind   length  centre c_rel weight in passes 1 to 4 output flag
+   ====== ======= ============ ======================= ================
+   header 90      13           SOF (0 to 25) known,    known
+                               PLS (26 to 89) zero
+   data   90      45           pass 1 zero, passes     none
+                               2 to 4 soft
+   pilot  36      18           known                   known
+   ====== ======= ============ ======================= ================
+
+The PLS code is pi/2-BPSK but its bits are not known to the block, so its 64
+symbols carry weight zero in every pass, and the header's estimate rests on
+the 26 SOF symbols alone.
+
+A frame holds at most 128 entries. Symbols of a 129th entry are accepted,
+dropped and counted as a format error. The longest DVB-S2X frame, 64APSK
+normal with pilots, has 11,142 symbols in 128 entries (header, 120 data slots
+and 7 pilot blocks).
+
+Known symbols
+-------------
+
+Pilot symbols are all (xI, xQ) = (1, 1). SOF symbol i (0 to 25) takes bit
+b = bit (25 - i) of 0x18D2E82, and s = 1 - 2b. Even i gives (s, s), odd i
+gives (-s, s).
+
+Buffer layout
+-------------
+
+A buffer word holds ten symbols. Symbol j of a word lies in bits
+``24j+11:24j`` (I) and ``24j+23:24j+12`` (Q). Bits 255 to 240 are zero. Every
+entry starts on a word boundary: the header and data slots take 9 words and a
+pilot block takes 4, whose last word holds six symbols and four pad positions
+written as zero. Word w of a buffer lies in macro ``w mod 5`` of that buffer,
+at row ``w div 5``.
+
+A pass takes each word as two groups of five symbols (positions 0 to 4, then
+5 to 9). A group never holds symbols of two entries. A group of pad positions
+alone (only at the end of a frame) is skipped. Lane i takes position
+``5g + i`` of group g.
+
+Passes
+------
+
+Each symbol n of entry e (index o within the entry) is derotated by
+
+``theta = wrap16(P[e] + ((S[e] * (o - c_rel) + 128) >> 8))``
+
+where P[e] (phase at the entry's centre) and S[e] (slope, signed, 2^-24 turn
+per symbol) are the track entry. Pass 1 uses P = S = 0. Passes 2 to 5 read the
+track that the previous pass completed.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+``t = ((theta + 32) >> 6) mod 1024``, ``q = t >> 8``, ``i = t mod 256``, and
+``T[k] = round(2047 * sin(pi * k / 512))`` for k = 0 to 256.
+
+======= ========== ==========
+q       sin        cos
+======= ========== ==========
+0       T[i]       T[256-i]
+1       T[256-i]   -T[i]
+2       -T[i]      -T[256-i]
+3       -T[256-i]  T[i]
+======= ========== ==========
+
+Rotation
+~~~~~~~~
+
+``y'I = sat12((yI*cos + yQ*sin + 1024) >> 11)``
+
+``y'Q = sat12((yQ*cos - yI*sin + 1024) >> 11)``
+
+Pass 5 outputs (y'I, y'Q). Passes 1 to 4 pass it to the demapper and phase
+detector.
+
+Vectoring CORDIC
+~~~~~~~~~~~~~~~~
+
+``cordic(X, Y)`` returns (Xn, Z). Start with Z = 0. If X < 0, negate X and Y
+and set Z = 32768. Then for i = 0 to 11, with the table
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5:
+
+- if Y >= 0: X, Y, Z = X + (Y >> i), Y - (X >> i), Z + A[i]
+- else: X, Y, Z = X - (Y >> i), Y + (X >> i), Z - A[i]
+
+using the values from before the step on the right-hand side. Z is taken
+modulo 65536 at the end. The internal width is 18 bits signed, which no input
+below can overflow.
+
+Contribution of a symbol
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each symbol gives a pair (cI, cQ) to its entry's sum.
+
+- Weight zero (PLS symbols, pad positions, data symbols in pass 1): (0, 0).
+- Known symbol with reference (xI, xQ):
+  ``cI = y'I*xI + y'Q*xQ``, ``cQ = y'Q*xI - y'I*xQ``.
+- Data symbol in passes 2 to 4: the soft demapper below gives (A, B).
+
+Soft demapper
+~~~~~~~~~~~~~
+
+The frame's descriptor gives the ring count R (0 is read as 1, above 8 as 8),
+the weight scale g and for each ring k its radius r[k], point count n[k] (0 is
+read as 1, above 32 as 32) and phase offset phi[k]. Point m of ring k lies at
+radius r[k] and phase ``phi[k] + m * 65536 / n[k]``. Software programs the
+radii in ascending order. ``inv[k] = (65536 + (n[k] >> 1)) div n[k]``.
+
+1. Polar form: ``(X, alpha) = cordic(4*y'I, 4*y'Q)``,
+   ``rho = (X * 1244 + 4096) >> 13``.
+2. The two nearest rings: j is the number of rings k < R with r[k] <= rho.
+   j = 0 gives rings (0, min(1, R-1)); j = R gives (max(R-2, 0), R-1);
+   otherwise (j-1, j).
+3. The two nearest points on each ring k:
+   ``u = wrap16(alpha - phi[k]) * n[k]``, ``f = u mod 65536``,
+   ``da = (f * inv[k] + 32768) >> 16`` and ``db = da - inv[k]``. The four
+   candidates are (r[k0], da0), (r[k0], db0), (r[k1], da1), (r[k1], db1).
+4. Distance of a candidate (r, d):
+   ``drs = min((|rho - r| * 652) >> 8, 4095)``,
+   ``a = min(|d|, 8191)``, ``rm = (rho + r) >> 1``,
+   ``dan = min((a * rm) >> 12, 4095)``, ``d2 = drs^2 + dan^2``.
+   The factor 652/256 brings the radial distance to the scale of the arc
+   ``a * rm / 4096``.
+5. Weight: ``t = min((d2 * g) >> 24, 255)``,
+   ``w = (65535 - (t mod 16) * 2048) >> (t >> 4)``. Every weight is at least 1.
+6. Normalization: ``W = sum(w)``, ``Nd = sum(w * clamp(d, -8191, 8191))``,
+   ``Nr = sum(w * r)``. L is the position of W's leading one,
+   ``mant = W >> (L-7)`` for L >= 7 and ``W << (7-L)`` otherwise,
+   ``RECIP[j] = round(2^22 / (128 + j))`` for j = 0 to 127, and with
+   ``j = mant - 128``: ``dbar = (Nd * RECIP[j]) >> (15 + L)``,
+   ``rbar = (Nr * RECIP[j]) >> (15 + L)``.
+7. Output: ``A = (rho * rbar) >> 8``, ``drad = (dbar * 201) >> 5``,
+   ``B = (A * drad) >> 16``.
+
+(A, B) approximates ``y' * conj(x)`` for the soft expectation x, with the
+angle linearized, which holds because dbar is a fraction of a point spacing.
+
+Entry sums
+~~~~~~~~~~
+
+The phase detector adds the contributions of an entry's symbols into 32-bit
+sums (SI, SQ). The sums of one pass go to the slot-sum memory, one word per
+entry, ``{SQ, SI}``.
+
+Arctangent
+~~~~~~~~~~
+
+``atan(SI, SQ)``: a sum of (0, 0) is no estimate and never reaches the
+arctangent. Otherwise with m = max(|SI|, |SQ|) and b its bit length, both are
+shifted right by b - 13 when b > 13 and left by 13 - b when b < 13, then
+``(_, theta) = cordic(SI', SQ')``.
+
+Track, pass 1
+~~~~~~~~~~~~~
+
+The anchors are the header and, in frames with pilots, each pilot block. Let
+their estimates be th[0], th[1], ... and their absolute centres (symbol index
+in the frame) a[0] = 13 and a[j] = start + 18. Consecutive anchors are 1,535
+symbols apart (header to first pilot) or 1,476 (pilot to pilot). For each pair
+(j-1, j):
+
+- ``d = s16(th[j] - th[j-1])`` (this unwraps the phase),
+- ``S = (d * REC + 32768) >> 16`` with REC = 10930 for 1,535 and 11367 for
+  1,476,
+- every entry e from anchor j-1 up to but not including anchor j gets
+  ``S[e] = S`` and ``P[e] = wrap16(th[j-1] + ((S * (c[e] - a[j-1]) + 128) >> 8))``,
+  where c[e] is the entry's absolute centre (start + c_rel).
+
+From the last anchor to the end of the frame, the same holds with the last
+pair's S, or S = 0 when the header is the only anchor. A frame without pilots
+therefore gets P = th[0] and S = 0 throughout.
+
+Track, passes 2 to 4
+~~~~~~~~~~~~~~~~~~~~
+
+Each entry with a nonzero sum gets ``P[e] = wrap16(P[e] + atan(SI, SQ))``.
+Slopes are kept. An entry whose sum is (0, 0) keeps its track.
+
+Limits of the method
+--------------------
+
+A frame without pilots has the header as its only anchor, so its data slots
+are refined from decisions alone. That holds only while the phase drift over
+the frame stays under half a point spacing of the outer ring, which for
+256APSK with 32 points on the outer ring at 500 Mbaud is a frequency offset of
+about 950 Hz. Such frames are marked in the output sideband and in the status
+register. The model's convergence check records the figure.

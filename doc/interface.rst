@@ -1,0 +1,225 @@
+Interface
+=========
+
+Crozon-CPR takes descrambled DVB-S2X symbols on an AXI4-Stream, recovers
+their carrier phase and returns the corrected symbols on a second
+AXI4-Stream. Software sets the constellations, reads status and runs the
+memory BIST over AXI4-Lite. This page defines what you see at the ports and
+registers. The processing itself is defined in :doc:`algorithm`.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks and resets
+
+   ============== ====== ========== ==============================================
+   port           dir    clock      description
+   ============== ====== ========== ==============================================
+   ``clk``        in     --         core clock, 1.0 GHz
+   ``lite_clk``   in     --         register clock, 500 MHz, ``clk`` divided by
+                                    two outside the block, rising edges aligned
+   ``rst_n``      in     ``clk``    core reset, active low, synchronous
+   ``lite_rst_n`` in     lite_clk   register reset, active low, synchronous
+   ============== ====== ========== ==============================================
+
+The two clocks are synchronous, so every path between them is timed and no
+synchronizer is needed.
+
+Symbol input
+------------
+
+.. table:: Input stream (``clk``)
+
+   ======================== ==== =====================================================
+   port                     dir  description
+   ======================== ==== =====================================================
+   ``s_axis_tvalid``        in   beat valid
+   ``s_axis_tready``        out  beat accepted; low whenever ``rst_n`` is low
+   ``s_axis_tdata[95:0]``   in   symbol k (0 to 3) in bits 24k+23:24k, I in the low
+                                 12 bits and Q in the high 12 bits, two's complement
+   ``s_axis_tlast``         in   last beat of a frame
+   ``s_axis_tuser[11:0]``   in   sideband, see below
+   ======================== ==== =====================================================
+
+.. table:: Input sideband ``s_axis_tuser``
+
+   ====== =================== =============================================
+   bits   field               description
+   ====== =================== =============================================
+   3:0    ``symbol_valid``    symbol k is present; must run from symbol 0
+   4      ``frame_start``     first beat of a frame
+   5      ``pilots``          the frame has pilot blocks (first beat)
+   7:6    ``descriptor``      constellation descriptor index (first beat)
+   11:8   ``slot_start``      symbol k is the first of the header or of a
+                              data slot
+   ====== =================== =============================================
+
+The block accepts a beat in every cycle while a buffer is free. At 500 Mbaud
+a beat arrives every eight cycles. Only the run of valid symbols that starts
+at symbol 0 is taken. A valid bit after the first clear one, a missing
+``frame_start`` on a frame's first beat, or one on a later beat, is a format
+error: the symbols are handled as stated and the error is counted. After a
+core reset, and after each ``tlast``, the block discards beats until one
+carries ``frame_start``, and counts each discarded beat as a format error.
+
+The block checks ``slot_start`` against its own slot sequence and counts a
+frame with any difference as a slot-mark error. The frame is processed with
+its own sequence.
+
+Corrected output
+----------------
+
+.. table:: Output stream (``clk``)
+
+   ======================== ==== =====================================================
+   port                     dir  description
+   ======================== ==== =====================================================
+   ``m_axis_tvalid``        out  beat valid
+   ``m_axis_tready``        in   beat taken
+   ``m_axis_tdata[119:0]``  out  symbol k (0 to 4) in bits 24k+23:24k, I low, Q high
+   ``m_axis_tlast``         out  last beat of a frame
+   ``m_axis_tuser[18:0]``   out  sideband, see below
+   ======================== ==== =====================================================
+
+.. table:: Output sideband ``m_axis_tuser``
+
+   ====== =================== =============================================
+   bits   field               description
+   ====== =================== =============================================
+   4:0    ``symbol_valid``    symbol k is a frame symbol (clear for the pad
+                              positions after a pilot block)
+   9:5    ``slot_start``      symbol k is the first of the header or of a
+                              data slot
+   14:10  ``known``           symbol k is a header or pilot symbol
+   15     ``frame_start``     first beat of a frame
+   17:16  ``descriptor``      the frame's descriptor index
+   18     ``no_pilots``       the frame has no pilot blocks, so its track
+                              rests on decisions alone
+   ====== =================== =============================================
+
+Each beat carries one group of five symbols as defined in :doc:`algorithm`.
+A frame's output begins with its header and keeps the input order. The
+output stream holds every signal stable while ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low. The output sideband has 19 bits rather than the 18
+of the first plan: bit 18 marks frames without pilots.
+
+Registers
+---------
+
+AXI4-Lite slave on ``lite_clk``: 12-bit byte address, 32-bit data, ``wstrb``
+honoured per byte, no ``prot``. Every response is OKAY. Unmapped addresses
+read as zero and ignore writes. The slave takes one write and one read at a
+time. A write's address and data may arrive in either order. All ready
+outputs are low while ``lite_rst_n`` is low. ``irq`` is a level, high while
+any enabled cause is pending.
+
+.. table:: Register map
+
+   ======== ==================== ==== ===================================================
+   offset   name                 type description
+   ======== ==================== ==== ===================================================
+   0x000    ``ID``               RO   0x43505231
+   0x004    ``COMMAND``          W    bit 0 starts the memory BIST, bit 1 clears the
+                                      counters; reads return the commands still pending
+   0x008    ``STATUS``           RO   see below
+   0x00C    ``IRQ_STATUS``       W1C  bit 0 frame output, 1 BIST done, 2 slot-mark error,
+                                      3 format error, 4 core reset seen
+   0x010    ``IRQ_ENABLE``       RW   the same bits; reset value 0
+   0x014    ``BIST_FAIL``        RO   bits 11:0, a failing macro of the last BIST run
+                                      (0 to 9 frame buffers, 10 slot sums, 11 track)
+   0x018    ``FRAME_COUNT``      RO   frames output
+   0x01C    ``SLOT_ERRORS``      RO   frames with a slot-mark error
+   0x020    ``FORMAT_ERRORS``    RO   format errors
+   0x024    ``TURNAROUND_MAX``   RO   longest pass turnaround in ``clk`` cycles
+   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 31:16 weight scale g
+   0x104    ``DESC0_RING0``      RW   bits 11:0 radius, 17:12 points, 31:16 phase offset
+   ...      ...                  ...  rings 1 to 7 at 0x108 to 0x120
+   0x140    ``DESC1_CONFIG``     RW   descriptor 1, laid out as descriptor 0
+   0x180    ``DESC2_CONFIG``     RW   descriptor 2
+   0x1C0    ``DESC3_CONFIG``     RW   descriptor 3
+   ======== ==================== ==== ===================================================
+
+.. table:: ``STATUS``
+
+   ====== =====================================================
+   bits   field
+   ====== =====================================================
+   0      BIST running
+   1      last BIST run passed
+   2      input held for a BIST run
+   3      core in reset (``rst_n`` low at the last ``lite_clk`` edge)
+   5:4    descriptor index of the frame in process
+   6      a frame is in process
+   7      the frame in process has no pilots
+   9:8    descriptor index of the buffered frame
+   10     a buffered frame waits
+   ====== =====================================================
+
+The counters saturate at 2^32 - 1, are cleared by ``rst_n`` or by the clear
+command, and count in the ``clk`` domain.
+
+Descriptors reset to zero. A descriptor is copied into the core when its
+frame's pass 1 starts, so writing it afterwards changes only later frames.
+
+Resets
+------
+
+.. table:: Resets
+
+   ===================== ============== =================================================
+   reset                 minimum length effect
+   ===================== ============== =================================================
+   ``rst_n`` alone       4 ``clk``      stored and partly output frames are discarded,
+                         cycles         the output stream drops ``tvalid`` without
+                                        ``tlast``, a BIST run is aborted with no done
+                                        event, counters clear; registers keep their
+                                        values and ``IRQ_STATUS`` bit 4 is set
+   ``lite_rst_n`` alone  2 ``lite_clk`` registers and pending commands return to their
+                         cycles         reset values; frames in process continue with
+                                        their descriptor copy
+   both                  the longer     everything returns to its reset state
+   ===================== ============== =================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` is gated by ``rst_n`` and the AXI4-Lite ready outputs by
+``lite_rst_n``. An access is accepted in the first cycle after a reset ends.
+
+Events between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands and done events cross as toggle pairs. While either reset pin is
+low, the receiving end copies the sending end and raises no event. A command
+written while ``rst_n`` is low is kept pending in the register domain and sent
+after ``rst_n`` rises. A done event raised within one ``clk`` cycle before
+``rst_n`` is asserted can be lost, and ``IRQ_STATUS`` bit 4 then shows that the
+core was reset.
+
+Requests that meet
+------------------
+
+.. table:: Outcome of requests that meet
+
+   ========================================== ========================================
+   case                                       outcome
+   ========================================== ========================================
+   read and write of one register in one      the read returns the value before the
+   ``lite_clk`` cycle                         write
+   W1C of an ``IRQ_STATUS`` bit as its event  the bit stays set
+   occurs
+   descriptor write during a frame's passes   no effect on that frame
+   descriptor write in the cycle of the copy  each register is copied either before or
+                                              after the write
+   BIST start during traffic                  the input is held from the next frame
+                                              boundary, buffered frames finish pass 5,
+                                              the BIST runs on all twelve macros, and
+                                              input then resumes
+   BIST start while a BIST run is busy        ignored
+   counter clear as a counter counts          the counter reads zero
+   ========================================== ========================================
+
+Scan
+----
+
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve the sixteen scan
+chains, inserted after synthesis. In functional mode ``scan_en`` is low. In
+shift mode it is high and both clocks run at 100 MHz.
