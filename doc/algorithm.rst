@@ -147,8 +147,8 @@ radii in ascending order. ``inv[k] = (65536 + (n[k] >> 1)) div n[k]``.
    ``da = (f * inv[k] + 32768) >> 16`` and ``db = da - inv[k]``. The four
    candidates are (r[k0], da0), (r[k0], db0), (r[k1], da1), (r[k1], db1).
 4. Distance of a candidate (r, d):
-   ``drs = min((|rho - r| * 652) >> 8, 4095)``,
-   ``a = min(|d|, 8191)``, ``rm = (rho + r) >> 1``,
+   ``drs = min((abs(rho - r) * 652) >> 8, 4095)``,
+   ``a = min(abs(d), 8191)``, ``rm = (rho + r) >> 1``,
    ``dan = min((a * rm) >> 12, 4095)``, ``d2 = drs^2 + dan^2``.
    The factor 652/256 brings the radial distance to the scale of the arc
    ``a * rm / 4096``.
@@ -177,7 +177,7 @@ Arctangent
 ~~~~~~~~~~
 
 ``atan(SI, SQ)``: a sum of (0, 0) is no estimate and never reaches the
-arctangent. Otherwise with m = max(|SI|, |SQ|) and b its bit length, both are
+arctangent. Otherwise with ``m = max(abs(SI), abs(SQ))`` and b its bit length, both are
 shifted right by b - 13 when b > 13 and left by 13 - b when b < 13, then
 ``(_, theta) = cordic(SI', SQ')``.
 

@@ -1,0 +1,143 @@
+Crozon-CPR plan
+===============
+
+Crozon-CPR recovers the carrier phase of DVB-S2X 64APSK and 256APSK frames
+between timing recovery and the LLR stage of a satellite terminal
+demodulator. It stores each frame, runs four estimation passes over it and a
+fifth pass that rotates and outputs it. The block is one flat hardened level,
+``crozon``, on ASAP7 at 1.0 GHz, with twelve SRAM macros and its own power grid
+fed from package bumps. The ports and registers are specified in
+:doc:`interface`, the processing in :doc:`algorithm` and the units in
+:doc:`units`.
+
+Clocking
+--------
+
+``clk`` runs at 1.0 GHz, twice the top symbol rate. ``lite_clk`` runs at
+500 MHz and is divided from ``clk`` outside the block with rising edges
+aligned, so every path between the two is timed in one SDC with the real
+edges. No clock is asynchronous and there is no synchronizer. Events between
+the domains travel as toggle pairs (:doc:`interface`, Events between the
+clocks).
+
+.. table:: Modes
+
+   ======= ================= ================= ======================
+   mode    ``clk``           ``lite_clk``      ``scan_en``
+   ======= ================= ================= ======================
+   func    1.0 ns            2.0 ns            0
+   shift   10 ns             10 ns             1
+   ======= ================= ================= ======================
+
+Clock gates sit on the derotator lanes, on each demapper lane and on the
+phase detector. The demapper and phase detector are gated off in pass 5 and
+between frames. Every gate is a ``clock_gate`` whose test enable is
+``scan_en`` and whose functional enable includes ``!rst_n``, so that a
+synchronous reset reaches every gated flop.
+
+Pipeline
+--------
+
+A pass reads one 240-bit word every two cycles and hands five symbols a
+cycle to the five lanes. Every entry starts on a word boundary, so a group of
+five symbols never spans two entries.
+
+.. table:: Stages of a pass
+
+   ====================================================== ===========
+   stage                                                  cycles
+   ====================================================== ===========
+   read issue, macro output, read register, multiplexer    3
+   phase interpolation                                     2
+   sine and cosine                                         3
+   rotation                                                2
+   demapper (distance, weighting, normalization)           at most 14
+   correlation, lane sum and entry accumulation            4
+   arctangent                                              12
+   unwrap, anchor and track update                         3
+   slope and track write                                   3
+   ====================================================== ===========
+
+Turnaround and throughput
+-------------------------
+
+The turnaround runs from the last symbol of a pass entering the phase
+detector to the first derotated symbol of the next pass. It is planned at
+4 + 1 + 12 + 3 + 3 + 1 + 10 = 34 cycles against the limit of 60: the
+detector's tail, one cycle to the estimator, the arctangent, the track update
+and write, one cycle to start the next pass, and read plus derotation.
+
+A pass over a frame takes one cycle per group. A header or data slot has 18
+groups and a pilot block 8 (36 symbols and 4 pad positions). The longest
+frame, 64APSK normal with pilots, has 18 + 120 x 18 + 7 x 8 = 2,234 groups, so
+its five passes take 11,170 cycles plus four turnarounds and the pipeline's
+fill, about 11,330 cycles. Processing starts when a frame is complete and its
+buffer is free again when its pass 5 ends. The shortest frame that can follow
+is 256APSK normal without pilots, which arrives in 16,380 cycles at
+500 Mbaud, so the input never waits for a buffer. At 4 lanes the longest
+frame would take about 14,100 cycles, and at 3 about 18,800, which would stall
+the input.
+
+Memories
+--------
+
+.. table:: Macros
+
+   ================== ===== ===================================================
+   macro              count use
+   ================== ===== ===================================================
+   fakeram7_256x256   10    two frame buffers of 1,280 words (12,800 symbols)
+   fakeram7_128x64    1     slot sums of the running pass, ``{SQ, SI}``
+   fakeram7_128x64    1     track: phase (15:0) and slope (31:16) per entry
+   ================== ===== ===================================================
+
+Word w of a buffer lies in macro ``w mod 5`` at row ``w div 5``, so
+consecutive words fall in different macros and every macro is active during
+a pass. The writer fills one buffer while pass control reads the other. The
+SRAM models carry no power, so each active 256x256 macro counts as 8 mW and
+each 128x64 as 2 mW, and every figure that rests on them is an estimate.
+
+The macros need 50 ps of hold on every input at every corner, while clock-tree
+delays shrink by about half from SS to FF. Their clock pins are placed at
+least 45 ps ahead of the registers that drive their inputs at FF, and the
+rest is repaired with delay cells in the channels.
+
+Floorplan
+---------
+
+The outline is square. It is sized so that the standard cells fill 54% of
+the core less the macro footprints. The ten 33.25 x 84 um macros stand in
+five columns of two, R0 or MY only, so that their M4 pins stay on a vertical
+edge. Columns 1 and 2, and 3 and 4, face each other across channels A and B,
+column 5 faces channel C, and back-to-back columns abut. A south strip about
+35 um high holds the input, frame writer, output stream and registers near
+their pins, and the two 128x64 macros with the phase detector and track
+estimator at its centre. Each channel holds its macros' read registers and
+multiplexer, a write-data register stage and lane logic. Every signal pin is
+on the south edge: the input stream on the west half, the output stream on
+the east half, and clocks, resets, AXI4-Lite, ``irq`` and scan between them.
+
+Power grid
+----------
+
+Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating in
+both directions. M9 (vertical) and M8 (horizontal) carry only power, in wide
+straps that pass under every bump. M7 to M5 straps and the M1 and M2 rails
+carry it down, and M5 straps over the macros reach their M4 supply pins. The
+bump map and the sign-off feed points come from one committed table.
+
+The target is a static drop of 3% per rail at 1.25 times peak-load power,
+which equals 2.4% at peak load because static drop is linear in current, or
+16.8 mV at 0.7 V. It is shared as 8 mV in M9 and M8, 4 mV in M7 to M5 and
+4.8 mV in the vias, M4 and the rails. Peak load is back-to-back 256APSK
+frames at 500 Mbaud during an estimation pass, with every macro active
+(10 x 8 mW + 2 x 2 mW = 84 mW, an estimate).
+
+Test
+----
+
+Full scan has 16 chains, each within one clock domain and balanced within
+it. Flops are swapped for scan flops after the floorplan and stitched by
+placement. The memory BIST runs March C- with a solid and a checkerboard
+background on all twelve macros in parallel, each wrapper comparing its own
+read data.
