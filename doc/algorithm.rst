@@ -184,7 +184,8 @@ shifted right by b - 13 when b > 13 and left by 13 - b when b < 13, then
 Track, pass 1
 ~~~~~~~~~~~~~
 
-The anchors are the header and, in frames with pilots, each pilot block. Let
+The anchors are the header and, in frames with pilots, each pilot block. An
+anchor whose sum is (0, 0) takes the estimate 0. Let
 their estimates be th[0], th[1], ... and their absolute centres (symbol index
 in the frame) a[0] = 13 and a[j] = start + 18. Consecutive anchors are 1,535
 symbols apart (header to first pilot) or 1,476 (pilot to pilot). For each pair
@@ -213,6 +214,17 @@ Limits of the method
 A frame without pilots has the header as its only anchor, so its data slots
 are refined from decisions alone. That holds only while the phase drift over
 the frame stays under half a point spacing of the outer ring, which for
-256APSK with 32 points on the outer ring at 500 Mbaud is a frequency offset of
-about 950 Hz. Such frames are marked in the output sideband and in the status
-register. The model's convergence check records the figure.
+256APSK with 32 points on the outer ring at 500 Mbaud bounds the frequency
+offset at about 950 Hz without noise. With noise the detector's gain falls
+near that bound, and at an Es/N0 of 24 dB a 256APSK frame without pilots
+holds to about 700 Hz (no slip in 20 frames) and slips in most frames at
+950 Hz (16 of 20). Such frames are marked in the output sideband and in the
+status register. The model's convergence check records these figures.
+
+The tail after the last pilot block follows the last segment's slope, so
+strong phase noise can slip it: at 24 dB and 5 kHz, 1 of 100 frames slipped
+with a 50 Hz Wiener linewidth and 3 of 100 with 100 Hz.
+
+Every weight is at least 1, so a symbol far from all four candidates is
+pulled towards their midpoint. An input gain error of 20% doubles the RMS
+phase error of 256APSK in the model (0.38 to 0.81 degrees).

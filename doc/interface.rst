@@ -62,9 +62,14 @@ error: the symbols are handled as stated and the error is counted. After a
 core reset, and after each ``tlast``, the block discards beats until one
 carries ``frame_start``, and counts each discarded beat as a format error.
 
-The block checks ``slot_start`` against its own slot sequence and counts a
-frame with any difference as a slot-mark error. The frame is processed with
-its own sequence.
+A beat counts as at most one format error, whatever its faults (a discarded
+beat, a gap in ``symbol_valid``, a repeated ``frame_start``, whose other
+fields are then ignored, or symbols past entry 128). A frame whose beats
+carry no valid symbol produces no output and is not counted.
+
+The block checks ``slot_start`` on the accepted symbols of entries 0 to 127
+against its own slot sequence and counts a frame with any difference as a
+slot-mark error. The frame is processed with its own sequence.
 
 Corrected output
 ----------------
@@ -98,6 +103,8 @@ Corrected output
    ====== =================== =============================================
 
 Each beat carries one group of five symbols as defined in :doc:`algorithm`.
+``descriptor`` and ``no_pilots`` are set on every beat of the frame,
+``frame_start`` on its first beat only.
 A frame's output begins with its header and keeps the input order. The
 output stream holds every signal stable while ``m_axis_tvalid`` is high and
 ``m_axis_tready`` is low. The output sideband has 19 bits rather than the 18

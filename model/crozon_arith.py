@@ -1,0 +1,511 @@
+"""Crozon-CPR bit-exact arithmetic"""
+
+import math
+import random
+import sys
+
+# Integer helpers
+
+
+def sat12(x):
+    return -2048 if x < -2048 else 2047 if x > 2047 else x
+
+
+def wrap16(x):
+    return x & 0xFFFF
+
+
+def s16(x):
+    x &= 0xFFFF
+    return x - 0x10000 if x & 0x8000 else x
+
+
+def signed(x, bits):
+    x &= (1 << bits) - 1
+    return x - (1 << bits) if x >> (bits - 1) else x
+
+
+def unsigned(x, bits):
+    return x & ((1 << bits) - 1)
+
+
+def wrap32(x):
+    return signed(x, 32)
+
+
+# Entry kinds and centres
+
+HEADER = "header"
+DATA = "data"
+PILOT = "pilot"
+
+ENTRY_LENGTH = {HEADER: 90, DATA: 90, PILOT: 36}
+ENTRY_CENTRE = {HEADER: 13, DATA: 45, PILOT: 18}
+ENTRY_WORDS = {HEADER: 9, DATA: 9, PILOT: 4}
+SOF_SYMBOLS = 26
+SLOTS_PER_PILOT = 16
+MAX_ENTRIES = 128
+PILOT_PERIOD = SLOTS_PER_PILOT * 90 + 36
+
+
+def symbol_position(index, pilots):
+    """Entry, kind and index within the entry of symbol `index` of a frame"""
+    if index < 90:
+        return 0, HEADER, index
+    rest = index - 90
+    if not pilots:
+        return 1 + rest // 90, DATA, rest % 90
+    block, within = divmod(rest, PILOT_PERIOD)
+    if within < SLOTS_PER_PILOT * 90:
+        return 1 + block * (SLOTS_PER_PILOT + 1) + within // 90, DATA, within % 90
+    return 1 + block * (SLOTS_PER_PILOT + 1) + SLOTS_PER_PILOT, PILOT, within - SLOTS_PER_PILOT * 90
+
+
+def entry_layout(symbols, pilots):
+    """(kind, start, length) of every entry of a frame of `symbols` symbols"""
+    entries = []
+    start = 0
+    while start < symbols:
+        _, kind, _ = symbol_position(start, pilots)
+        length = min(ENTRY_LENGTH[kind], symbols - start)
+        entries.append((kind, start, length))
+        start += length
+    return entries
+
+# Sine and cosine
+
+SINE_TABLE = [math.floor(2047 * math.sin(math.pi * k / 512) + 0.5) for k in range(257)]
+
+
+def sincos(theta):
+    t = ((wrap16(theta) + 32) >> 6) % 1024
+    q = t >> 8
+    i = t % 256
+    table = SINE_TABLE
+    if q == 0:
+        return table[i], table[256 - i]
+    if q == 1:
+        return table[256 - i], -table[i]
+    if q == 2:
+        return -table[i], -table[256 - i]
+    return -table[256 - i], table[i]
+
+
+# Derotation
+
+
+def track_theta(phase, slope, offset):
+    return wrap16(phase + ((s16(slope) * offset + 128) >> 8))
+
+
+def rotate(yi, yq, theta):
+    sin, cos = sincos(theta)
+    yi2 = sat12((yi * cos + yq * sin + 1024) >> 11)
+    yq2 = sat12((yq * cos - yi * sin + 1024) >> 11)
+    return yi2, yq2
+
+
+def derotate(yi, yq, phase, slope, offset):
+    return rotate(yi, yq, track_theta(phase, slope, offset))
+
+
+# Vectoring CORDIC
+
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+
+
+def cordic(x, y):
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+    return x, z % 65536
+
+
+# Constellation descriptor
+
+MAX_RINGS = 8
+MAX_POINTS = 32
+REGISTER_BASE = 0x100
+DESCRIPTOR_STRIDE = 0x40
+
+
+def clamp_rings(count):
+    return 1 if count == 0 else MAX_RINGS if count > MAX_RINGS else count
+
+
+def clamp_points(count):
+    return 1 if count == 0 else MAX_POINTS if count > MAX_POINTS else count
+
+
+def inverse(count):
+    n = clamp_points(count)
+    return (65536 + (n >> 1)) // n
+
+
+class Descriptor:
+    """Constellation descriptor as the core copies it"""
+
+    def __init__(self, rings, scale, radius, points, offset):
+        self.rings = clamp_rings(rings)
+        self.scale = unsigned(scale, 16)
+        self.radius = [unsigned(r, 12) for r in radius] + [0] * (MAX_RINGS - len(radius))
+        self.points = [clamp_points(unsigned(n, 6)) for n in points]
+        self.points += [1] * (MAX_RINGS - len(points))
+        self.offset = [wrap16(p) for p in offset] + [0] * (MAX_RINGS - len(offset))
+        self.inverse = [inverse(n) for n in self.points]
+
+    def __repr__(self):
+        return "Descriptor(rings=%d, scale=%d, radius=%r, points=%r, offset=%r)" % (
+            self.rings, self.scale, self.radius, self.points, self.offset)
+
+    def packed(self):
+        """constellation_t of rtl/crozon_pkg.sv as an integer, rings in the MSBs"""
+        value = self.rings
+        value = (value << 16) | self.scale
+        for field, bits in ((self.radius, 12), (self.points, 6), (self.inverse, 17), (self.offset, 16)):
+            for k in reversed(range(MAX_RINGS)):
+                value = (value << bits) | unsigned(field[k], bits)
+        return value
+
+
+PACKED_DESCRIPTOR_BITS = 4 + 16 + 8 * (12 + 6 + 17 + 16)
+
+
+def descriptor_from_registers(config_word, ring_words):
+    ring_words = list(ring_words) + [0] * (MAX_RINGS - len(ring_words))
+    return Descriptor(
+        rings=config_word & 0xF,
+        scale=(config_word >> 16) & 0xFFFF,
+        radius=[w & 0xFFF for w in ring_words],
+        points=[(w >> 12) & 0x3F for w in ring_words],
+        offset=[(w >> 16) & 0xFFFF for w in ring_words])
+
+
+def descriptor_to_registers(desc):
+    config_word = (desc.scale << 16) | desc.rings
+    ring_words = [(wrap16(desc.offset[k]) << 16) | ((desc.points[k] & 0x3F) << 12) | (desc.radius[k] & 0xFFF)
+                  for k in range(MAX_RINGS)]
+    return config_word, ring_words
+
+
+def descriptor_address(index, ring=None):
+    base = REGISTER_BASE + DESCRIPTOR_STRIDE * index
+    return base if ring is None else base + 4 + 4 * ring
+
+
+def register_writes(index, config_word, ring_words):
+    writes = [(descriptor_address(index), config_word)]
+    writes += [(descriptor_address(index, k), w) for k, w in enumerate(ring_words)]
+    return writes
+
+
+# Soft demapper
+
+RECIP = [(2 ** 23 + (128 + j)) // (2 * (128 + j)) for j in range(128)]
+
+
+def demap(yi, yq, desc, trace=None):
+    # polar form
+    x, alpha = cordic(4 * yi, 4 * yq)
+    rho = (x * 1244 + 4096) >> 13
+
+    # two nearest rings
+    rings = desc.rings
+    radius = desc.radius
+    j = sum(1 for k in range(rings) if radius[k] <= rho)
+    if j == 0:
+        ring_pair = (0, min(1, rings - 1))
+    elif j == rings:
+        ring_pair = (max(rings - 2, 0), rings - 1)
+    else:
+        ring_pair = (j - 1, j)
+
+    # two nearest points on each ring
+    candidates = []
+    for k in ring_pair:
+        u = wrap16(alpha - desc.offset[k]) * desc.points[k]
+        f = u % 65536
+        da = (f * desc.inverse[k] + 32768) >> 16
+        db = da - desc.inverse[k]
+        candidates.append((radius[k], da))
+        candidates.append((radius[k], db))
+
+    # distances and weights
+    total_w = total_d = total_r = 0
+    for r, d in candidates:
+        drs = min((abs(rho - r) * 652) >> 8, 4095)
+        a = min(abs(d), 8191)
+        rm = (rho + r) >> 1
+        dan = min((a * rm) >> 12, 4095)
+        d2 = drs * drs + dan * dan
+        t = min((d2 * desc.scale) >> 24, 255)
+        w = (65535 - (t % 16) * 2048) >> (t >> 4)
+        total_w += w
+        total_d += w * max(-8191, min(8191, d))
+        total_r += w * r
+
+    # normalization
+    lead = total_w.bit_length() - 1
+    mant = total_w >> (lead - 7) if lead >= 7 else total_w << (7 - lead)
+    recip = RECIP[mant - 128]
+    dbar = (total_d * recip) >> (15 + lead)
+    rbar = (total_r * recip) >> (15 + lead)
+
+    # output
+    a_out = (rho * rbar) >> 8
+    drad = (dbar * 201) >> 5
+    b_out = (a_out * drad) >> 16
+    if trace is not None:
+        trace.update(rho=rho, alpha=alpha, rings=ring_pair, candidates=candidates, w=total_w,
+                     nd=total_d, nr=total_r, dbar=dbar, rbar=rbar, drad=drad)
+    return a_out, b_out
+
+
+# Known symbols
+
+SOF_WORD = 0x18D2E82
+PILOT_REFERENCE = (1, 1)
+
+
+def known_reference(kind, index):
+    """Reference of a known symbol, or None for a symbol of weight zero"""
+    if kind == PILOT:
+        return PILOT_REFERENCE
+    if kind == HEADER and 0 <= index < SOF_SYMBOLS:
+        s = 1 - 2 * ((SOF_WORD >> (25 - index)) & 1)
+        return (s, s) if index % 2 == 0 else (-s, s)
+    return None
+
+
+def known_contribution(yi, yq, xi, xq):
+    return yi * xi + yq * xq, yq * xi - yi * xq
+
+
+def contribution(yi, yq, kind, index, soft, desc):
+    """Contribution of one derotated symbol of an entry, pad positions excluded"""
+    reference = known_reference(kind, index)
+    if reference is not None:
+        return known_contribution(yi, yq, *reference)
+    if kind == DATA and soft:
+        return demap(yi, yq, desc)
+    return 0, 0
+
+
+# Arctangent
+
+
+def arctangent(si, sq):
+    if si == 0 and sq == 0:
+        return None
+    bits = max(abs(si), abs(sq)).bit_length()
+    if bits > 13:
+        si, sq = si >> (bits - 13), sq >> (bits - 13)
+    elif bits < 13:
+        si, sq = si << (13 - bits), sq << (13 - bits)
+    return cordic(si, sq)[1]
+
+
+# Track
+
+SPACING_RECIPROCAL = {1535: 10930, 1476: 11367}
+
+
+def pass1_track(kinds, starts, sums):
+    """Track after pass 1 from the entry kinds, absolute starts and pass 1 sums
+
+    Returns the lists P and S. An anchor whose sum is (0, 0) takes the
+    estimate 0, the phase of the all-zero track that pass 1 derotates with.
+    """
+    anchors = [e for e, kind in enumerate(kinds) if kind in (HEADER, PILOT)]
+    estimates = []
+    for e in anchors:
+        theta = arctangent(*sums[e])
+        estimates.append(0 if theta is None else theta)
+    centres = [starts[e] + ENTRY_CENTRE[kinds[e]] for e in range(len(kinds))]
+
+    phase = [0] * len(kinds)
+    slope = [0] * len(kinds)
+    segment_slope = 0
+    for j, first in enumerate(anchors):
+        if j + 1 < len(anchors):
+            spacing = centres[anchors[j + 1]] - centres[first]
+            d = s16(estimates[j + 1] - estimates[j])
+            segment_slope = (d * SPACING_RECIPROCAL[spacing] + 32768) >> 16
+            last = anchors[j + 1]
+        else:
+            last = len(kinds)
+        for e in range(first, last):
+            slope[e] = segment_slope
+            phase[e] = wrap16(estimates[j] + ((segment_slope * (centres[e] - centres[first]) + 128) >> 8))
+    return phase, slope
+
+
+def update_track(phase, slope, sums):
+    """Track after passes 2 to 4: residual of every entry with a nonzero sum added"""
+    new_phase = list(phase)
+    for e, (si, sq) in enumerate(sums):
+        theta = arctangent(si, sq)
+        if theta is not None:
+            new_phase[e] = wrap16(phase[e] + theta)
+    return new_phase, list(slope)
+
+
+# Unit test vectors
+
+
+def hex_line(fields):
+    value = 0
+    width = 0
+    for field, bits in fields:
+        value = (value << bits) | unsigned(field, bits)
+        width += bits
+    return "%0*x" % ((width + 3) // 4, value)
+
+
+def field_header(unit, inputs, outputs):
+    names = ", ".join("%s[%d:0]" % (name, bits - 1) for name, bits in inputs + outputs)
+    inputs_text = " ".join(name for name, _ in inputs)
+    outputs_text = " ".join(name for name, _ in outputs)
+    return ["// %s vectors, one hex number per line, fields from the MSB: %s" % (unit, names),
+            "// inputs: %s; expected outputs: %s; signed fields in two's complement" % (inputs_text, outputs_text)]
+
+
+def random_symbol(rng):
+    choice = rng.random()
+    if choice < 0.1:
+        return rng.choice((-2048, 2047, 0, -1, 1)), rng.choice((-2048, 2047, 0, -1, 1))
+    if choice < 0.25:
+        angle = rng.random() * 2 * math.pi
+        magnitude = rng.uniform(2400, 2900)
+        return (max(-2048, min(2047, round(magnitude * math.cos(angle)))),
+                max(-2048, min(2047, round(magnitude * math.sin(angle)))))
+    if choice < 0.35:
+        return rng.randint(-40, 40), rng.randint(-40, 40)
+    return rng.randint(-2048, 2047), rng.randint(-2048, 2047)
+
+
+def random_theta(rng):
+    choice = rng.random()
+    if choice < 0.2:
+        quadrant = rng.randrange(8) * 8192
+        return wrap16(quadrant + rng.randint(-40, 40))
+    return rng.randrange(65536)
+
+
+def standard_descriptors():
+    """The 64APSK and 256APSK descriptors of the channel model"""
+    sys.path.insert(0, __file__.rsplit("/", 1)[0])
+    import channel
+    return [channel.descriptor(name) for name in channel.CONSTELLATIONS]
+
+
+def random_descriptor(rng):
+    choice = rng.random()
+    if choice < 0.3:
+        base = rng.choice(standard_descriptors())
+        scale = base.scale if rng.random() < 0.7 else rng.choice((0, 1, 0xFFFF, rng.randrange(65536)))
+        return Descriptor(base.rings, scale, base.radius, base.points, base.offset)
+    rings = rng.choice((0, 1, 1, 2, 3, 4, 5, 6, 7, 8, 8, 9, 15))
+    radius = sorted(rng.randrange(4096) for _ in range(8))
+    if rng.random() < 0.1:
+        rng.shuffle(radius)
+    points = [rng.choice((0, 1, 2, 4, 8, 12, 16, 20, 28, 32, 33, 63, rng.randrange(64))) for _ in range(8)]
+    offset = [rng.randrange(65536) for _ in range(8)]
+    scale = rng.choice((0, 1, 255, 4096, 12000, 0xFFFF, rng.randrange(65536)))
+    return Descriptor(rings, scale, radius, points, offset)
+
+
+def vectors(unit, count, seed):
+    rng = random.Random(seed)
+    lines = []
+    if unit == "sincos":
+        lines += field_header(unit, [("theta", 16)], [("sin", 12), ("cos", 12)])
+        thetas = [0, 1, 31, 32, 16383, 16384, 32768, 49152, 65504, 65535]
+        for n in range(count):
+            theta = thetas[n] if n < len(thetas) else random_theta(rng)
+            sin, cos = sincos(theta)
+            lines.append(hex_line([(theta, 16), (sin, 12), (cos, 12)]))
+    elif unit == "rotate":
+        lines += field_header(unit, [("symbol_q", 12), ("symbol_i", 12), ("theta", 16)],
+                              [("out_q", 12), ("out_i", 12)])
+        for n in range(count):
+            yi, yq = random_symbol(rng)
+            theta = random_theta(rng)
+            yi2, yq2 = rotate(yi, yq, theta)
+            lines.append(hex_line([(yq, 12), (yi, 12), (theta, 16), (yq2, 12), (yi2, 12)]))
+    elif unit == "derotate":
+        lines += field_header(unit, [("phase", 16), ("slope", 16), ("offset", 8), ("symbol_q", 12),
+                                     ("symbol_i", 12)],
+                              [("theta", 16), ("out_q", 12), ("out_i", 12)])
+        for n in range(count):
+            yi, yq = random_symbol(rng)
+            phase = random_theta(rng)
+            choice = rng.random()
+            if choice < 0.1:
+                slope = rng.choice((-32768, 32767, -1, 0, 1))
+            elif choice < 0.7:
+                slope = rng.randint(-5700, 5700)
+            else:
+                slope = rng.randint(-32768, 32767)
+            offset = rng.choice((-128, 127, -45, 44, -13, 76, -18, 17)) if rng.random() < 0.2 \
+                else rng.randint(-45, 76)
+            theta = track_theta(phase, slope, offset)
+            yi2, yq2 = rotate(yi, yq, theta)
+            lines.append(hex_line([(phase, 16), (slope, 16), (offset, 8), (yq, 12), (yi, 12),
+                                   (theta, 16), (yq2, 12), (yi2, 12)]))
+    elif unit == "demap":
+        lines += field_header(unit, [("symbol_q", 12), ("symbol_i", 12),
+                                     ("constellation", PACKED_DESCRIPTOR_BITS)],
+                              [("corr_i", 18), ("corr_q", 18), ("rho", 12), ("alpha", 16)])
+        lines.append("// constellation is constellation_t as copied by pass control: ring and point "
+                     "counts clamped, inverse computed")
+        for n in range(count):
+            desc = random_descriptor(rng)
+            if rng.random() < 0.4:
+                # symbol near a constellation point
+                k = rng.randrange(desc.rings)
+                angle = (desc.offset[k] + rng.randrange(desc.points[k]) * 65536 / desc.points[k]
+                         + rng.gauss(0, 300)) * 2 * math.pi / 65536
+                magnitude = desc.radius[k] + rng.gauss(0, 40)
+                yi = sat12(round(magnitude * math.cos(angle)))
+                yq = sat12(round(magnitude * math.sin(angle)))
+            else:
+                yi, yq = random_symbol(rng)
+            trace = {}
+            a_out, b_out = demap(yi, yq, desc, trace)
+            lines.append(hex_line([(yq, 12), (yi, 12), (desc.packed(), PACKED_DESCRIPTOR_BITS),
+                                   (a_out, 18), (b_out, 18), (trace["rho"], 12), (trace["alpha"], 16)]))
+    elif unit == "arctangent":
+        lines += field_header(unit, [("sum_q", 32), ("sum_i", 32)], [("valid", 4), ("theta", 16)])
+        fixed = [(0, 0), (1, 0), (0, 1), (-1, 0), (0, -1), (-1, -1), (2 ** 31 - 1, 0),
+                 (-2 ** 31, -2 ** 31), (-2 ** 31, 2 ** 31 - 1), (4095, 4096), (8191, -8192)]
+        for n in range(count):
+            if n < len(fixed):
+                si, sq = fixed[n]
+            else:
+                bits = rng.randint(0, 31)
+                si = rng.randint(-(1 << bits), (1 << bits) - 1)
+                sq = rng.randint(-(1 << bits), (1 << bits) - 1)
+                if rng.random() < 0.1:
+                    si, sq = rng.choice(((si, 0), (0, sq), (si, si), (si, -si)))
+            theta = arctangent(si, sq)
+            lines.append(hex_line([(sq, 32), (si, 32), (0 if theta is None else 1, 4),
+                                   (0 if theta is None else theta, 16)]))
+    else:
+        raise SystemExit("unknown unit %s: use sincos, rotate, derotate, demap or arctangent" % unit)
+    return lines
+
+
+def main(argv):
+    if len(argv) != 5 or argv[1] != "vectors":
+        raise SystemExit("usage: crozon_arith.py vectors UNIT COUNT SEED")
+    print("\n".join(vectors(argv[2], int(argv[3], 0), int(argv[4], 0))))
+
+
+if __name__ == "__main__":
+    main(sys.argv)

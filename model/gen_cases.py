@@ -1,0 +1,342 @@
+"""Crozon-CPR test case generator"""
+
+import argparse
+import os
+import sys
+
+import channel
+import crozon_arith as arith
+import crozon_model as model
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# Descriptor sets, as register values
+
+
+def register_set(entries):
+    """Register writes for four descriptors given as (config, rings) pairs"""
+    writes = []
+    for index, (config, rings) in enumerate(entries):
+        writes += arith.register_writes(index, config, rings)
+    return writes
+
+
+def standard_registers(desc):
+    config, rings = arith.descriptor_to_registers(desc)
+    return config, rings
+
+
+def standard_set():
+    apsk64 = channel.descriptor("64apsk")
+    apsk256 = channel.descriptor("256apsk")
+    apsk64_soft = channel.descriptor("64apsk", scale=5000)
+    apsk256_hard = channel.descriptor("256apsk", scale=24000)
+    return [standard_registers(d) for d in (apsk64, apsk256, apsk64_soft, apsk256_hard)]
+
+
+def variant_set():
+    """Descriptors that exercise the clamps and odd layouts"""
+    # 64APSK with turned offsets and a soft weight
+    spec = channel.CONSTELLATIONS["64apsk"]
+    turned = arith.Descriptor(4, 6000, spec["radius"], spec["points"], [p + 300 for p in spec["offset"]])
+    entry0 = standard_registers(turned)
+
+    # 256APSK with point fields of 40, read as 32
+    spec = channel.CONSTELLATIONS["256apsk"]
+    config = (20000 << 16) | 8
+    rings = [(0 << 16) | (40 << 12) | r for r in spec["radius"]]
+    entry1 = (config, rings)
+
+    # one ring of 16 points, ring count written as 0
+    config = (9000 << 16) | 0
+    rings = [(2048 << 16) | (16 << 12) | 1200] + [0] * 7
+    entry2 = (config, rings)
+
+    # ring count 15 read as 8, inner ring with a point field of 0 read as 1
+    config = (14000 << 16) | 15
+    rings = [(0 << 16) | (0 << 12) | 300]
+    rings += [(1024 << 16) | (32 << 12) | r for r in spec["radius"][1:]]
+    entry3 = (config, rings)
+    return [entry0, entry1, entry2, entry3]
+
+
+def descriptors_of(entries):
+    return [arith.descriptor_from_registers(config, rings) for config, rings in entries]
+
+
+# Frames
+
+
+class FrameSpec:
+    def __init__(self, constellation, symbols, pilots, descriptor, seed, es_n0_db=24.0, phase_deg=0.0,
+                 frequency_hz=0.0, linewidth_hz=0.0, gain=1.0):
+        self.constellation = constellation
+        self.symbols = symbols
+        self.pilots = pilots
+        self.descriptor = descriptor
+        self.seed = seed
+        self.es_n0_db = es_n0_db
+        self.phase_deg = phase_deg
+        self.frequency_hz = frequency_hz
+        self.linewidth_hz = linewidth_hz
+        self.gain = gain
+
+    def make(self, descriptors):
+        desc = descriptors[self.descriptor] if self.constellation is None else None
+        return channel.make_frame(self.constellation, self.symbols, self.pilots, self.seed, self.es_n0_db,
+                                  self.phase_deg, self.frequency_hz, self.linewidth_hz, self.gain, desc)
+
+    def describe(self):
+        return "es_n0=%s phase=%g freq=%g linewidth=%g gain=%g seed=%d" % (
+            self.es_n0_db, self.phase_deg, self.frequency_hz, self.linewidth_hz, self.gain, self.seed)
+
+
+SHORT_SLOTS = 20
+
+
+def short_symbols(pilots, extra=0):
+    return channel.frame_symbols(pilots, SHORT_SLOTS, extra)
+
+
+# Case writing
+
+
+def write_hex(path, lines):
+    with open(path, "w") as handle:
+        handle.write("%x\n" % len(lines))
+        for line in lines:
+            handle.write(line + "\n")
+
+
+class Case:
+    def __init__(self, name, registers):
+        self.name = name
+        self.registers = registers
+        self.descriptors = descriptors_of(registers)
+        self.beats = []
+        self.notes = []
+        self.labels = []
+
+    def junk_beats(self, count, seed):
+        """Beats without frame_start, as seen between frames"""
+        rng = __import__("random").Random(seed)
+        for _ in range(count):
+            data = rng.getrandbits(96)
+            self.beats.append(model.InputBeat(data, 0xF | (rng.getrandbits(4) << 8), False))
+
+    def add_frame(self, spec, sizes=None, edit=None, label=""):
+        frame = spec.make(self.descriptors)
+        beats = model.frame_beats(frame.received, spec.pilots, spec.descriptor, sizes)
+        if edit is not None:
+            edit(beats)
+        self.labels.append((len(self.beats), spec, label))
+        self.beats.extend(beats)
+        return frame
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        stream = model.run_stream(self.beats, self.descriptors)
+        write_hex(os.path.join(directory, "input.hex"), [beat.hex() for beat in self.beats])
+        write_hex(os.path.join(directory, "output.hex"), [beat.hex() for beat in stream.beats])
+        write_hex(os.path.join(directory, "regs.hex"),
+                  ["%03x%08x" % (address, data) for config_rings in [self.registers]
+                   for address, data in register_set(config_rings)])
+
+        # frame table
+        lines = ["# made by model/gen_cases.py (python3 model/gen_cases.py %s); line numbers count the "
+                 "count line of input.hex and output.hex as line 1" % self.name,
+                 "# frame constellation symbols pilots descriptor input_line output_line channel note"]
+        by_first_beat = {first: (spec, label) for first, spec, label in self.labels}
+        for number, frame in enumerate(stream.frames):
+            spec, label = by_first_beat.get(frame.first_beat, (None, "unlabelled"))
+            name = spec.constellation if spec is not None and spec.constellation else "descriptor%d" % frame.descriptor
+            lines.append("%d %s %d %d %d %d %d %s %s" % (
+                number, name, len(frame.symbols), int(frame.pilots), frame.descriptor,
+                frame.first_beat + 2, stream.first_output[number] + 2,
+                spec.describe() if spec is not None else "-", label or "-"))
+        counters = stream.counters
+        lines.append("# counters frames=%d format_errors=%d slot_errors=%d" % (
+            counters.frames, counters.format_errors, counters.slot_errors))
+        with open(os.path.join(directory, "info.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("%s: %d frames, %d input beats, %d output beats, %s" % (
+            self.name, len(stream.frames), len(self.beats), len(stream.beats), counters))
+        return stream
+
+
+# Cases
+
+
+def case_workload():
+    case = Case("workload", standard_set())
+    symbols = channel.normal_symbols("256apsk", True)
+    for number in range(3):
+        case.add_frame(FrameSpec("256apsk", symbols, True, 1, 100 + number, es_n0_db=24.0,
+                                 phase_deg=(37.0, 150.0, -95.0)[number], frequency_hz=5000.0, linewidth_hz=100.0))
+    return case
+
+
+def case_throughput():
+    case = Case("throughput", standard_set())
+    case.add_frame(FrameSpec("64apsk", channel.normal_symbols("64apsk", True), True, 0, 200, es_n0_db=20.0,
+                             phase_deg=-60.0, frequency_hz=3000.0, linewidth_hz=100.0))
+    for number in range(2):
+        case.add_frame(FrameSpec("256apsk", channel.normal_symbols("256apsk", False), False, 1, 201 + number,
+                                 es_n0_db=24.0, phase_deg=(20.0, 170.0)[number],
+                                 frequency_hz=(300.0, -400.0)[number]))
+    return case
+
+
+def case_short():
+    case = Case("short", standard_set())
+    frames = [
+        ("64apsk", False, 0, 20.0, 10.0, 800.0),
+        ("256apsk", True, 1, 24.0, 150.0, 5000.0),
+        ("64apsk", True, 2, 20.0, -120.0, -3000.0),
+        ("256apsk", False, 3, 26.0, 75.0, -600.0),
+        ("64apsk", True, 0, 22.0, 179.0, 8000.0),
+        ("256apsk", True, 1, 24.0, -170.0, -5000.0),
+    ]
+    for number, (name, pilots, descriptor, es_n0, phase, frequency) in enumerate(frames):
+        case.add_frame(FrameSpec(name, short_symbols(pilots), pilots, descriptor, 300 + number, es_n0_db=es_n0,
+                                 phase_deg=phase, frequency_hz=frequency, linewidth_hz=100.0))
+    return case
+
+
+def case_nopilot():
+    case = Case("nopilot", standard_set())
+    case.add_frame(FrameSpec("256apsk", channel.normal_symbols("256apsk", False), False, 1, 400, es_n0_db=24.0,
+                             phase_deg=-30.0, frequency_hz=500.0))
+    return case
+
+
+def clear_slot_mark(beat_number, position):
+    def edit(beats):
+        beats[beat_number].user &= ~(1 << (model.IN_SLOT_SHIFT + position))
+    return edit
+
+
+def set_slot_mark(beat_number, position):
+    def edit(beats):
+        beats[beat_number].user |= 1 << (model.IN_SLOT_SHIFT + position)
+    return edit
+
+
+def valid_gap(beat_number):
+    """Beat with symbols 0 and 1, a clear valid bit and a stray valid symbol 3"""
+    def edit(beats):
+        beat = beats[beat_number]
+        assert beat.user & 0xF == 0x3
+        beat.data |= model.pack_symbol(-1500, 900) << 72 | model.pack_symbol(700, 700) << 48
+        beat.user |= 1 << 3 | 1 << (model.IN_SLOT_SHIFT + 3)
+    return edit
+
+
+def late_frame_start(beat_number):
+    def edit(beats):
+        beats[beat_number].user |= model.IN_FRAME_START | model.IN_PILOTS | 3 << model.IN_DESCRIPTOR_SHIFT
+    return edit
+
+
+def empty_beat(beat_number):
+    """A beat with no valid symbol inserted before beat_number"""
+    def edit(beats):
+        beats.insert(beat_number, model.InputBeat(0x123456789ABCDEF, 0x0, False))
+    return edit
+
+
+def case_errors():
+    case = Case("errors", standard_set())
+    no_pilots = short_symbols(False)
+    with_pilots = short_symbols(True)
+
+    # beats before the first frame
+    case.junk_beats(2, 500)
+
+    # slot 5 unmarked: symbol 90 * 6 = 540 is in beat 135 at position 0
+    case.add_frame(FrameSpec("64apsk", no_pilots, False, 0, 501, es_n0_db=22.0, phase_deg=40.0, frequency_hz=500.0),
+                   edit=clear_slot_mark(135, 0), label="slot_mark_missing")
+
+    # a mark on a pilot symbol: 1530 + 1 is in beat 382 at position 3
+    case.add_frame(FrameSpec("256apsk", with_pilots, True, 1, 502, phase_deg=-100.0, frequency_hz=4000.0),
+                   edit=set_slot_mark(382, 3), label="slot_mark_extra")
+
+    # valid gap: beat 100 takes two symbols and carries a stray third
+    sizes = [4] * 100 + [2]
+    case.add_frame(FrameSpec("256apsk", with_pilots, True, 1, 503, phase_deg=120.0, frequency_hz=-2000.0),
+                   sizes=sizes, edit=valid_gap(100), label="valid_gap")
+
+    # a beat without frame_start between frames
+    case.junk_beats(1, 504)
+
+    # frame_start repeated on beat 50, an empty beat at 70
+    def repeat_and_empty(beats):
+        late_frame_start(50)(beats)
+        empty_beat(70)(beats)
+    case.add_frame(FrameSpec("64apsk", with_pilots, True, 0, 505, phase_deg=10.0, frequency_hz=1000.0),
+                   edit=repeat_and_empty, label="late_frame_start_and_empty_beat")
+
+    # last beats with 1, 2 and 3 valid symbols
+    for number, extra in enumerate((-1, 0, 1)):
+        symbols = short_symbols(False, extra)
+        case.add_frame(FrameSpec("256apsk", symbols, False, 1, 506 + number, phase_deg=60.0 * number,
+                                 frequency_hz=300.0), label="last_beat_%d" % (symbols % 4))
+
+    # frames that end in a pilot block, at the last slot before one, and in the header
+    case.add_frame(FrameSpec("64apsk", channel.frame_symbols(True, 16, 21), True, 0, 510, phase_deg=-150.0,
+                             frequency_hz=6000.0), label="ends_in_pilot_block")
+    case.add_frame(FrameSpec("256apsk", channel.frame_symbols(True, 16), True, 1, 511, phase_deg=90.0,
+                             frequency_hz=3000.0), label="pilots_flag_without_block")
+    case.add_frame(FrameSpec("64apsk", 47, True, 0, 512, phase_deg=-45.0), label="header_only")
+
+    # invalid symbols only after the first clear valid bit
+    def stray_only(beats):
+        beats[30].user = (beats[30].user & ~0xF0F) | 0x4
+    case.add_frame(FrameSpec("256apsk", short_symbols(True), True, 1, 513, phase_deg=5.0, frequency_hz=-4000.0),
+                   sizes=[4] * 30 + [0], edit=stray_only, label="stray_valid_only")
+    return case
+
+
+def case_descriptors():
+    case = Case("descriptors", variant_set())
+    frames = [
+        (True, 0, 22.0, 30.0, 2000.0, "64apsk_turned_offsets"),
+        (False, 1, 24.0, -80.0, 400.0, "256apsk_point_field_40"),
+        (True, 2, 18.0, 140.0, -3000.0, "one_ring_16_points"),
+        (False, 3, 24.0, 10.0, 200.0, "ring_count_15_single_point_ring"),
+        (True, 3, 24.0, -160.0, 5000.0, "ring_count_15_with_pilots"),
+        (True, 2, 30.0, 0.0, 0.0, "one_ring_gain_1.8_saturated"),
+    ]
+    for number, (pilots, descriptor, es_n0, phase, frequency, label) in enumerate(frames):
+        gain = 1.8 if "gain" in label else 1.0
+        case.add_frame(FrameSpec(None, short_symbols(pilots), pilots, descriptor, 600 + number, es_n0_db=es_n0,
+                                 phase_deg=phase, frequency_hz=frequency, linewidth_hz=100.0, gain=gain),
+                       label=label)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "throughput": case_throughput,
+    "short": case_short,
+    "nopilot": case_nopilot,
+    "errors": case_errors,
+    "descriptors": case_descriptors,
+}
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASES_DIR, help="directory of the cases")
+    args = parser.parse_args(argv[1:])
+    names = args.cases or list(CASES)
+    for name in names:
+        if name not in CASES:
+            raise SystemExit("unknown case %s, known: %s" % (name, " ".join(CASES)))
+        CASES[name]().write(os.path.join(args.out, name))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
