@@ -132,8 +132,8 @@ Soft demapper
 ~~~~~~~~~~~~~
 
 The frame's descriptor gives the ring count R (0 is read as 1, above 8 as 8),
-the weight scale g and for each ring k its radius r[k], point count n[k] (0 is
-read as 1, above 32 as 32) and phase offset phi[k]. Point m of ring k lies at
+the weight scale g and for each ring k its radius r[k], point count n[k] (1 to
+32) and phase offset phi[k]. Point m of ring k lies at
 radius r[k] and phase ``phi[k] + m * 65536 / n[k]``. Software programs the
 radii in ascending order. ``inv[k] = (65536 + (n[k] >> 1)) div n[k]``.
 

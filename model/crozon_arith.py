@@ -181,14 +181,14 @@ def descriptor_from_registers(config_word, ring_words):
     return Descriptor(
         rings=config_word & 0xF,
         scale=(config_word >> 16) & 0xFFFF,
-        radius=[w & 0xFFF for w in ring_words],
-        points=[(w >> 12) & 0x3F for w in ring_words],
+        radius=[w & 0x7FF for w in ring_words],
+        points=[((w >> 11) & 0x1F) + 1 for w in ring_words],
         offset=[(w >> 16) & 0xFFFF for w in ring_words])
 
 
 def descriptor_to_registers(desc):
     config_word = (desc.scale << 16) | desc.rings
-    ring_words = [(wrap16(desc.offset[k]) << 16) | ((desc.points[k] & 0x3F) << 12) | (desc.radius[k] & 0xFFF)
+    ring_words = [(wrap16(desc.offset[k]) << 16) | ((desc.points[k] - 1) << 11) | (desc.radius[k] & 0x7FF)
                   for k in range(MAX_RINGS)]
     return config_word, ring_words
 

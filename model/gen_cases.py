@@ -41,21 +41,21 @@ def variant_set():
     turned = arith.Descriptor(4, 6000, spec["radius"], spec["points"], [p + 300 for p in spec["offset"]])
     entry0 = standard_registers(turned)
 
-    # 256APSK with point fields of 40, read as 32
+    # 256APSK with every ring offset zero
     spec = channel.CONSTELLATIONS["256apsk"]
     config = (20000 << 16) | 8
-    rings = [(0 << 16) | (40 << 12) | r for r in spec["radius"]]
+    rings = [(0 << 16) | (31 << 11) | r for r in spec["radius"]]
     entry1 = (config, rings)
 
     # one ring of 16 points, ring count written as 0
     config = (9000 << 16) | 0
-    rings = [(2048 << 16) | (16 << 12) | 1200] + [0] * 7
+    rings = [(2048 << 16) | (15 << 11) | 1200] + [0] * 7
     entry2 = (config, rings)
 
-    # ring count 15 read as 8, inner ring with a point field of 0 read as 1
+    # ring count 15 read as 8, inner ring with a point field of 0 read as one point
     config = (14000 << 16) | 15
-    rings = [(0 << 16) | (0 << 12) | 300]
-    rings += [(1024 << 16) | (32 << 12) | r for r in spec["radius"][1:]]
+    rings = [(0 << 16) | (0 << 11) | 300]
+    rings += [(1024 << 16) | (31 << 11) | r for r in spec["radius"][1:]]
     entry3 = (config, rings)
     return [entry0, entry1, entry2, entry3]
 
@@ -301,7 +301,7 @@ def case_descriptors():
     case = Case("descriptors", variant_set())
     frames = [
         (True, 0, 22.0, 30.0, 2000.0, "64apsk_turned_offsets"),
-        (False, 1, 24.0, -80.0, 400.0, "256apsk_point_field_40"),
+        (False, 1, 24.0, -80.0, 400.0, "256apsk_zero_offsets"),
         (True, 2, 18.0, 140.0, -3000.0, "one_ring_16_points"),
         (False, 3, 24.0, 10.0, 200.0, "ring_count_15_single_point_ring"),
         (True, 3, 24.0, -160.0, 5000.0, "ring_count_15_with_pilots"),
