@@ -138,14 +138,17 @@ core.
 event links
 -----------
 
-``event_to_core`` carries a command from ``lite_clk`` to ``clk``: a pending bit
-(cleared only by ``lite_rst_n``) and a toggle in the register domain, and a
-copy of the toggle in the core domain. The toggle flips when the command is
-pending and the ``rst_n`` pin is high at a ``lite_clk`` edge. The copy follows
-the toggle every ``clk`` cycle and raises the event only when both reset pins
-are high. ``event_to_lite`` carries a pulse from ``clk`` to ``lite_clk`` the
-same way: a toggle cleared by ``rst_n``, and a copy in the register domain
-that follows it and raises the event only when both reset pins are high.
+``event_to_core`` carries a command from ``lite_clk`` to ``clk``. A pending bit,
+cleared only by ``lite_rst_n``, holds the command until the ``rst_n`` pin is
+high at a ``lite_clk`` edge, and the toggle then flips. The core end follows
+the toggle every ``clk`` cycle and raises ``event_pulse`` only when the
+register domain's reset, sampled beside the toggle, was high.
+``event_to_lite`` carries a pulse from ``clk`` to ``lite_clk``. Its toggle is
+cleared by ``rst_n`` and flips at most once every two ``clk`` cycles, so that
+two flips never fall within one ``lite_clk`` period, and requests in between
+merge. The register end follows the toggle and raises ``event_pulse`` only
+when ``rst_n``, sampled beside the toggle, was high. A clear of the toggle by
+a core reset alone is therefore copied without an event.
 
 mbist
 -----
@@ -156,7 +159,9 @@ background on all twelve macros in parallel through the BIST bus:
 ``bist_active``, ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``,
 ``bist_background`` (0 solid, 1 checkerboard), ``bist_invert``,
 ``bist_check`` (compare the data of the read issued with this cycle's
-address) and ``bist_clear``. Each wrapper returns a sticky ``bist_fail``. A
+address) and ``bist_clear``. Each wrapper returns a sticky ``bist_fail``,
+which the frame buffer, phase detector (``bist_fail_sum``) and track
+estimator (``bist_fail_track``) pass up. A
 128-word macro takes part only at addresses below 128. Then it releases
 ``hold``, stores the fail flags and pulses ``done``.
 
