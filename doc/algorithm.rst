@@ -132,39 +132,36 @@ Soft demapper
 ~~~~~~~~~~~~~
 
 The frame's descriptor gives the ring count R (0 is read as 1, above 8 as 8),
-the weight scale g and for each ring k its radius r[k], point count n[k] (1 to
-32) and phase offset phi[k]. Point m of ring k lies at
-radius r[k] and phase ``phi[k] + m * 65536 / n[k]``. Software programs the
-radii in ascending order. ``inv[k] = (65536 + (n[k] >> 1)) div n[k]``.
+the weight shift s (0 to 31) and for each ring k its radius r[k], point count
+n[k] (1 to 32) and phase offset phi[k]. Point m of ring k lies at radius r[k]
+and phase ``phi[k] + m * 65536 / n[k]``. Software programs the radii in
+ascending order. When the descriptor is copied, each ring also gets its point
+spacing as an arc, ``L[k] = min((r[k] * SPACING[n[k]] + 2048) >> 12, 4095)``
+with ``SPACING[n] = round(2 * pi * 4096 / n)``.
 
 1. Polar form: ``(X, alpha) = cordic(4*y'I, 4*y'Q)``,
    ``rho = (X * 1244 + 4096) >> 13``.
 2. The two nearest rings: j is the number of rings k < R with r[k] <= rho.
    j = 0 gives rings (0, min(1, R-1)); j = R gives (max(R-2, 0), R-1);
    otherwise (j-1, j).
-3. The two nearest points on each ring k:
+3. The two nearest points on each ring k, as signed arcs from the symbol:
    ``u = wrap16(alpha - phi[k]) * n[k]``, ``f = u mod 65536``,
-   ``da = (f * inv[k] + 32768) >> 16`` and ``db = da - inv[k]``. The four
-   candidates are (r[k0], da0), (r[k0], db0), (r[k1], da1), (r[k1], db1).
-4. Distance of a candidate (r, d):
-   ``drs = min((abs(rho - r) * 652) >> 8, 4095)``,
-   ``a = min(abs(d), 8191)``, ``rm = (rho + r) >> 1``,
-   ``dan = min((a * rm) >> 12, 4095)``, ``d2 = drs^2 + dan^2``.
-   The factor 652/256 brings the radial distance to the scale of the arc
-   ``a * rm / 4096``.
-5. Weight: ``t = min((d2 * g) >> 24, 255)``,
-   ``w = (65535 - (t mod 16) * 2048) >> (t >> 4)``. Every weight is at least 1.
-6. Normalization: ``W = sum(w)``, ``Nd = sum(w * clamp(d, -8191, 8191))``,
-   ``Nr = sum(w * r)``. L is the position of W's leading one,
-   ``mant = W >> (L-7)`` for L >= 7 and ``W << (7-L)`` otherwise,
-   ``RECIP[j] = round(2^22 / (128 + j))`` for j = 0 to 127, and with
-   ``j = mant - 128``: ``dbar = (Nd * RECIP[j]) >> (15 + L)``,
-   ``rbar = (Nr * RECIP[j]) >> (15 + L)``.
-7. Output: ``A = (rho * rbar) >> 8``, ``drad = (dbar * 201) >> 5``,
-   ``B = (A * drad) >> 16``.
+   ``ea = (f * L[k] + 32768) >> 16`` and ``eb = ea - L[k]``. The four
+   candidates are (k0, ea0), (k0, eb0), (k1, ea1), (k1, eb1).
+4. Distance of a candidate (k, e): ``dr = clamp(rho - r[k], -2047, 2047)``,
+   ``e' = clamp(e, -2047, 2047)``, ``d2 = dr^2 + e'^2``.
+5. Weight: with ``dmin`` the least of the four distances,
+   ``t = min((d2 - dmin) >> s, 255)`` and
+   ``w = (255 - 8 * (t mod 16)) >> (t >> 4)``. The nearest candidate has
+   weight 255, so the weights never all vanish, and a gain error of the input
+   moves every distance alike.
+6. Normalization: ``W = sum(w)``, ``N = sum(w * e')``, L is the bit length of
+   W less one (7 to 9), ``A = (rho * W) >> L`` and ``B = N >> L``.
 
-(A, B) approximates ``y' * conj(x)`` for the soft expectation x, with the
-angle linearized, which holds because dbar is a fraction of a point spacing.
+B / A is the weighted mean arc over rho, the linearized angle between the
+symbol and its soft expectation. Both are scaled by the same power of two,
+so the ratio is exact, and each symbol counts with a weight between rho and
+twice rho.
 
 Entry sums
 ~~~~~~~~~~
@@ -225,6 +222,3 @@ The tail after the last pilot block follows the last segment's slope, so
 strong phase noise can slip it: at 24 dB and 5 kHz, 1 of 100 frames slipped
 with a 50 Hz Wiener linewidth and 3 of 100 with 100 Hz.
 
-Every weight is at least 1, so a symbol far from all four candidates is
-pulled towards their midpoint. An input gain error of 20% doubles the RMS
-phase error of 256APSK in the model (0.38 to 0.81 degrees).

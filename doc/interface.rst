@@ -138,7 +138,7 @@ any enabled cause is pending.
    0x01C    ``SLOT_ERRORS``      RO   frames with a slot-mark error
    0x020    ``FORMAT_ERRORS``    RO   format errors
    0x024    ``TURNAROUND_MAX``   RO   longest pass turnaround in ``clk`` cycles
-   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 31:16 weight scale g
+   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s
    0x104    ``DESC0_RING0``      RW   bits 10:0 radius, 15:11 points minus 1, 31:16 offset
    ...      ...                  ...  rings 1 to 7 at 0x108 to 0x120
    0x140    ``DESC1_CONFIG``     RW   descriptor 1, laid out as descriptor 0

@@ -64,7 +64,7 @@ pass_control
 ------------
 
 Takes ``frame_valid``/``frame_info``, gives ``frame_release``. Copies the
-frame's descriptor (``constellation_t``, with ``inverse`` computed) from the
+frame's descriptor (``constellation_t``, with each ring's ``spacing`` computed) from the
 register bank when the frame's pass 1 starts. Reads the track through the
 track estimator's port (``track_rd_en``, ``track_rd_addr[6:0]``,
 ``track_rd_data[31:0]`` = {S, P}, latency 2, always granted). Drives the
