@@ -214,11 +214,11 @@ the frame stays under half a point spacing of the outer ring, which for
 256APSK with 32 points on the outer ring at 500 Mbaud bounds the frequency
 offset at about 950 Hz without noise. With noise the detector's gain falls
 near that bound, and at an Es/N0 of 24 dB a 256APSK frame without pilots
-holds to about 700 Hz (no slip in 20 frames) and slips in most frames at
-950 Hz (16 of 20). Such frames are marked in the output sideband and in the
+holds to about 775 Hz (no slip in 20 frames) and slips in most frames at
+950 Hz (14 of 20). Such frames are marked in the output sideband and in the
 status register. The model's convergence check records these figures.
 
 The tail after the last pilot block follows the last segment's slope, so
 strong phase noise can slip it: at 24 dB and 5 kHz, 1 of 100 frames slipped
-with a 50 Hz Wiener linewidth and 3 of 100 with 100 Hz.
+with a 50 Hz Wiener linewidth and 6 of 100 with 100 Hz.
 

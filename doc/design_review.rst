@@ -30,7 +30,7 @@ by their ``+test`` argument in ``tb/crozon_tb.sv``.
    * - 3
      - A frame without pilots converges only while the drift over the frame stays under half a point spacing.
      - low
-     - The limit is stated (for 256APSK at 500 Mbaud about 950 Hz without noise and about 700 Hz at 24 dB), and ``m_axis_tuser`` bit 18 and ``STATUS`` bit 7 mark such frames.
+     - The limit is stated (for 256APSK at 500 Mbaud about 950 Hz without noise and about 775 Hz at 24 dB), and ``m_axis_tuser`` bit 18 and ``STATUS`` bit 7 mark such frames.
      - model check (limit run), bench ``nopilot``
    * - 4
      - A reset of one domain alone fires a toggle across the clocks, so a lite reset after a BIST run starts a spurious BIST.

@@ -15,13 +15,13 @@ CONSTELLATIONS = {
         "radius": [229, 549, 983, 1600],
         "points": [4, 12, 20, 28],
         "offset": [8192, 2731, 1638, 1170],
-        "scale": 10000,
+        "shift": 9,
     },
     "256apsk": {
         "radius": [560, 709, 857, 1006, 1154, 1303, 1451, 1600],
         "points": [32] * 8,
         "offset": [1024] * 8,
-        "scale": 14000,
+        "shift": 7,
     },
 }
 
@@ -29,9 +29,9 @@ CONSTELLATIONS = {
 NORMAL_DATA_SYMBOLS = {"64apsk": 10800, "256apsk": 8100}
 
 
-def descriptor(name, scale=None):
+def descriptor(name, shift=None):
     spec = CONSTELLATIONS[name]
-    return arith.Descriptor(len(spec["radius"]), spec["scale"] if scale is None else scale,
+    return arith.Descriptor(len(spec["radius"]), spec["shift"] if shift is None else shift,
                             spec["radius"], spec["points"], spec["offset"])
 
 

@@ -26,7 +26,7 @@ TOLERANCE = {
 
 class Scenario:
     def __init__(self, name, constellation, pilots, symbols, seed, es_n0_db, phase_deg, frequency_hz, linewidth_hz,
-                 expect="converge"):
+                 expect="converge", gain=1.0):
         self.name = name
         self.constellation = constellation
         self.pilots = pilots
@@ -37,6 +37,7 @@ class Scenario:
         self.frequency_hz = frequency_hz
         self.linewidth_hz = linewidth_hz
         self.expect = expect
+        self.gain = gain
 
 
 def scenarios():
@@ -50,10 +51,12 @@ def scenarios():
         Scenario("256apsk_pilots_-170deg_-5khz", "256apsk", True, s256p, 2, 24.0, -170.0, -5000.0, 50.0),
         Scenario("256apsk_pilots_60deg_40khz", "256apsk", True, s256p, 3, 24.0, 60.0, 40000.0, 50.0),
         Scenario("256apsk_pilots_22db", "256apsk", True, s256p, 4, 22.0, -20.0, 1000.0, 50.0),
+        Scenario("256apsk_pilots_gain_1.2", "256apsk", True, s256p, 15, 24.0, 100.0, 5000.0, 50.0, gain=1.2),
         Scenario("64apsk_pilots_-120deg_3khz", "64apsk", True, s64p, 5, 20.0, -120.0, 3000.0, 50.0),
         Scenario("64apsk_pilots_179deg_-20khz", "64apsk", True, s64p, 6, 20.0, 179.0, -20000.0, 50.0),
         Scenario("64apsk_short_pilots_90deg_8khz", "64apsk", True, short, 7, 20.0, 90.0, 8000.0, 50.0),
         Scenario("64apsk_no_pilots_-45deg_400hz", "64apsk", False, s64, 8, 24.0, -45.0, 400.0, 0.0),
+        Scenario("64apsk_no_pilots_gain_1.2", "64apsk", False, s64, 14, 24.0, 70.0, -300.0, 0.0, gain=1.2),
         Scenario("256apsk_no_pilots_150deg_500hz", "256apsk", False, s256, 9, 24.0, 150.0, 500.0, 0.0),
         Scenario("256apsk_no_pilots_-100deg_-600hz", "256apsk", False, s256, 10, 24.0, -100.0, -600.0, 0.0),
         Scenario("256apsk_no_pilots_950hz_24db_limit", "256apsk", False, s256, 11, 24.0, 30.0, 950.0, 0.0,
@@ -88,7 +91,8 @@ VARIANTS = {
 
 def evaluate(scenario, variant):
     frame = channel.make_frame(scenario.constellation, scenario.symbols, scenario.pilots, scenario.seed,
-                               scenario.es_n0_db, scenario.phase_deg, scenario.frequency_hz, scenario.linewidth_hz)
+                               scenario.es_n0_db, scenario.phase_deg, scenario.frequency_hz, scenario.linewidth_hz,
+                               scenario.gain)
     desc = frame.descriptor
     refine_passes, pass1_track = VARIANTS[variant]
     result = model.process_frame(frame.received, scenario.pilots, 0, desc, refine_passes, pass1_track)

@@ -142,52 +142,55 @@ def clamp_points(count):
     return 1 if count == 0 else MAX_POINTS if count > MAX_POINTS else count
 
 
-def inverse(count):
-    n = clamp_points(count)
-    return (65536 + (n >> 1)) // n
+MAX_SHIFT = 31
+SPACING = [0] + [round(2 * math.pi * 4096 / n) for n in range(1, MAX_POINTS + 1)]
+
+
+def point_spacing(radius, count):
+    return min((radius * SPACING[clamp_points(count)] + 2048) >> 12, 4095)
 
 
 class Descriptor:
     """Constellation descriptor as the core copies it"""
 
-    def __init__(self, rings, scale, radius, points, offset):
+    def __init__(self, rings, shift, radius, points, offset):
         self.rings = clamp_rings(rings)
-        self.scale = unsigned(scale, 16)
+        self.shift = unsigned(shift, 5)
         self.radius = [unsigned(r, 12) for r in radius] + [0] * (MAX_RINGS - len(radius))
         self.points = [clamp_points(unsigned(n, 6)) for n in points]
         self.points += [1] * (MAX_RINGS - len(points))
         self.offset = [wrap16(p) for p in offset] + [0] * (MAX_RINGS - len(offset))
-        self.inverse = [inverse(n) for n in self.points]
+        self.spacing = [point_spacing(r, n) for r, n in zip(self.radius, self.points)]
 
     def __repr__(self):
-        return "Descriptor(rings=%d, scale=%d, radius=%r, points=%r, offset=%r)" % (
-            self.rings, self.scale, self.radius, self.points, self.offset)
+        return "Descriptor(rings=%d, shift=%d, radius=%r, points=%r, offset=%r)" % (
+            self.rings, self.shift, self.radius, self.points, self.offset)
 
     def packed(self):
         """constellation_t of rtl/crozon_pkg.sv as an integer, rings in the MSBs"""
         value = self.rings
-        value = (value << 16) | self.scale
-        for field, bits in ((self.radius, 12), (self.points, 6), (self.inverse, 17), (self.offset, 16)):
+        value = (value << 5) | self.shift
+        for field, bits in ((self.radius, 12), (self.points, 6), (self.spacing, 12), (self.offset, 16)):
             for k in reversed(range(MAX_RINGS)):
                 value = (value << bits) | unsigned(field[k], bits)
         return value
 
 
-PACKED_DESCRIPTOR_BITS = 4 + 16 + 8 * (12 + 6 + 17 + 16)
+PACKED_DESCRIPTOR_BITS = 4 + 5 + 8 * (12 + 6 + 12 + 16)
 
 
 def descriptor_from_registers(config_word, ring_words):
     ring_words = list(ring_words) + [0] * (MAX_RINGS - len(ring_words))
     return Descriptor(
         rings=config_word & 0xF,
-        scale=(config_word >> 16) & 0xFFFF,
+        shift=(config_word >> 16) & 0x1F,
         radius=[w & 0x7FF for w in ring_words],
         points=[((w >> 11) & 0x1F) + 1 for w in ring_words],
         offset=[(w >> 16) & 0xFFFF for w in ring_words])
 
 
 def descriptor_to_registers(desc):
-    config_word = (desc.scale << 16) | desc.rings
+    config_word = (desc.shift << 16) | desc.rings
     ring_words = [(wrap16(desc.offset[k]) << 16) | ((desc.points[k] - 1) << 11) | (desc.radius[k] & 0x7FF)
                   for k in range(MAX_RINGS)]
     return config_word, ring_words
@@ -206,7 +209,11 @@ def register_writes(index, config_word, ring_words):
 
 # Soft demapper
 
-RECIP = [(2 ** 23 + (128 + j)) // (2 * (128 + j)) for j in range(128)]
+ARC_LIMIT = 2047
+
+
+def clamp_arc(x):
+    return -ARC_LIMIT if x < -ARC_LIMIT else ARC_LIMIT if x > ARC_LIMIT else x
 
 
 def demap(yi, yq, desc, trace=None):
@@ -230,39 +237,36 @@ def demap(yi, yq, desc, trace=None):
     for k in ring_pair:
         u = wrap16(alpha - desc.offset[k]) * desc.points[k]
         f = u % 65536
-        da = (f * desc.inverse[k] + 32768) >> 16
-        db = da - desc.inverse[k]
-        candidates.append((radius[k], da))
-        candidates.append((radius[k], db))
+        ea = (f * desc.spacing[k] + 32768) >> 16
+        eb = ea - desc.spacing[k]
+        candidates.append((k, ea))
+        candidates.append((k, eb))
 
-    # distances and weights
-    total_w = total_d = total_r = 0
-    for r, d in candidates:
-        drs = min((abs(rho - r) * 652) >> 8, 4095)
-        a = min(abs(d), 8191)
-        rm = (rho + r) >> 1
-        dan = min((a * rm) >> 12, 4095)
-        d2 = drs * drs + dan * dan
-        t = min((d2 * desc.scale) >> 24, 255)
-        w = (65535 - (t % 16) * 2048) >> (t >> 4)
-        total_w += w
-        total_d += w * max(-8191, min(8191, d))
-        total_r += w * r
+    # distances
+    arcs = []
+    distances = []
+    for k, e in candidates:
+        dr = clamp_arc(rho - radius[k])
+        arc = clamp_arc(e)
+        arcs.append(arc)
+        distances.append(dr * dr + arc * arc)
+    dmin = min(distances)
+
+    # weights relative to the nearest candidate
+    weights = []
+    for d2 in distances:
+        t = min((d2 - dmin) >> desc.shift, 255)
+        weights.append((255 - 8 * (t % 16)) >> (t >> 4))
 
     # normalization
+    total_w = sum(weights)
+    total_n = sum(w * arc for w, arc in zip(weights, arcs))
     lead = total_w.bit_length() - 1
-    mant = total_w >> (lead - 7) if lead >= 7 else total_w << (7 - lead)
-    recip = RECIP[mant - 128]
-    dbar = (total_d * recip) >> (15 + lead)
-    rbar = (total_r * recip) >> (15 + lead)
-
-    # output
-    a_out = (rho * rbar) >> 8
-    drad = (dbar * 201) >> 5
-    b_out = (a_out * drad) >> 16
+    a_out = (rho * total_w) >> lead
+    b_out = total_n >> lead
     if trace is not None:
-        trace.update(rho=rho, alpha=alpha, rings=ring_pair, candidates=candidates, w=total_w,
-                     nd=total_d, nr=total_r, dbar=dbar, rbar=rbar, drad=drad)
+        trace.update(rho=rho, alpha=alpha, rings=ring_pair, candidates=candidates, distances=distances,
+                     dmin=dmin, weights=weights, w=total_w, n=total_n, lead=lead)
     return a_out, b_out
 
 
@@ -408,16 +412,80 @@ def random_descriptor(rng):
     choice = rng.random()
     if choice < 0.3:
         base = rng.choice(standard_descriptors())
-        scale = base.scale if rng.random() < 0.7 else rng.choice((0, 1, 0xFFFF, rng.randrange(65536)))
-        return Descriptor(base.rings, scale, base.radius, base.points, base.offset)
+        shift = base.shift if rng.random() < 0.7 else rng.choice((0, MAX_SHIFT, rng.randrange(32)))
+        return Descriptor(base.rings, shift, base.radius, base.points, base.offset)
     rings = rng.choice((0, 1, 1, 2, 3, 4, 5, 6, 7, 8, 8, 9, 15))
     radius = sorted(rng.randrange(4096) for _ in range(8))
     if rng.random() < 0.1:
         rng.shuffle(radius)
     points = [rng.choice((0, 1, 2, 4, 8, 12, 16, 20, 28, 32, 33, 63, rng.randrange(64))) for _ in range(8)]
     offset = [rng.randrange(65536) for _ in range(8)]
-    scale = rng.choice((0, 1, 255, 4096, 12000, 0xFFFF, rng.randrange(65536)))
-    return Descriptor(rings, scale, radius, points, offset)
+    shift = rng.choice((0, 1, 4, 7, 8, 9, 12, 20, MAX_SHIFT, rng.randrange(32)))
+    return Descriptor(rings, shift, radius, points, offset)
+
+
+def polar_symbol(magnitude, turn):
+    angle = 2 * math.pi * turn / 65536
+    return sat12(round(magnitude * math.cos(angle))), sat12(round(magnitude * math.sin(angle)))
+
+
+def tied_symbol(desc, rng):
+    """A symbol whose two least candidate distances are equal but from different candidates"""
+    for _ in range(100000):
+        k = rng.randrange(desc.rings)
+        turn = desc.offset[k] + (rng.randrange(desc.points[k]) + 0.5) * 65536 / desc.points[k]
+        yi, yq = polar_symbol(desc.radius[k] + rng.randint(-30, 30), turn + rng.randint(-30, 30))
+        trace = {}
+        demap(yi, yq, desc, trace)
+        nearest = [c for c, d in zip(trace["candidates"], trace["distances"]) if d == trace["dmin"]]
+        if len(set(nearest)) > 1:
+            return yi, yq
+    raise SystemExit("no symbol with tied distances found")
+
+
+def demap_edge_cases():
+    """(symbol I, symbol Q, descriptor) at the corners of the demapper"""
+    rng = random.Random(1)
+    apsk64, apsk256 = standard_descriptors()
+    radius, points, offset = apsk64.radius, apsk64.points, apsk64.offset
+    cases = []
+
+    # ring counts 1, 0 and 15
+    single = Descriptor(1, apsk64.shift, [983], [20], [1638])
+    cases += [polar_symbol(983, 1638 + 1000) + (single,), polar_symbol(700, 1638 + 1638) + (single,),
+              polar_symbol(1900, 100) + (single,)]
+    cases.append(polar_symbol(549, 2731 + 2000) + (Descriptor(0, apsk64.shift, radius, points, offset),))
+    cases.append(polar_symbol(1500, 1170 + 900) + (Descriptor(15, apsk256.shift, apsk256.radius,
+                                                                apsk256.points, apsk256.offset),))
+
+    # one point per ring, so the arcs reach their clamp
+    lone = Descriptor(2, apsk64.shift, [800, 1600], [0, 1], [0, 16384])
+    cases += [polar_symbol(1200, 32768) + (lone,), polar_symbol(1600, 16000) + (lone,),
+              polar_symbol(800, 49152) + (lone,)]
+    wide = Descriptor(2, 8, [1600, 2047], [2, 3], [0, 0])
+    cases += [polar_symbol(1800, 16384) + (wide,), polar_symbol(2000, 8000) + (wide,)]
+
+    # magnitude beyond the outer ring and inside the inner ring
+    for yi, yq in ((2047, 2047), (-2048, -2048), (-2048, 2047), (0, 0), (1, 0), (0, -1), (40, -25)):
+        cases += [(yi, yq, apsk64), (yi, yq, apsk256)]
+
+    # radial distance at its clamp
+    far = Descriptor(2, 6, [0, 4095], [4, 8], [0, 4096])
+    cases += [(2047, 2047, far), (-3, 5, far), (1200, -900, far)]
+
+    # shifts 0 and 31
+    for shift in (0, MAX_SHIFT):
+        for desc in (apsk64, apsk256):
+            sharp = Descriptor(desc.rings, shift, desc.radius, desc.points, desc.offset)
+            k = desc.rings - 2
+            cases.append(polar_symbol((desc.radius[k] + desc.radius[k + 1]) // 2,
+                                      desc.offset[k] + 32768 // desc.points[k]) + (sharp,))
+            cases.append(polar_symbol(desc.radius[k] + 20, desc.offset[k] + 600) + (sharp,))
+
+    # ties in the least distance
+    for desc in (apsk64, apsk256, Descriptor(4, 0, radius, points, offset)):
+        cases.append(tied_symbol(desc, rng) + (desc,))
+    return cases
 
 
 def vectors(unit, count, seed):
@@ -463,10 +531,13 @@ def vectors(unit, count, seed):
                                      ("constellation", PACKED_DESCRIPTOR_BITS)],
                               [("corr_i", 18), ("corr_q", 18), ("rho", 12), ("alpha", 16)])
         lines.append("// constellation is constellation_t as copied by pass control: ring and point "
-                     "counts clamped, inverse computed")
+                     "counts clamped, spacing computed")
+        edges = demap_edge_cases()
         for n in range(count):
             desc = random_descriptor(rng)
-            if rng.random() < 0.4:
+            if n < len(edges):
+                yi, yq, desc = edges[n]
+            elif rng.random() < 0.4:
                 # symbol near a constellation point
                 k = rng.randrange(desc.rings)
                 angle = (desc.offset[k] + rng.randrange(desc.points[k]) * 65536 / desc.points[k]

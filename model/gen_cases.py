@@ -29,31 +29,32 @@ def standard_registers(desc):
 def standard_set():
     apsk64 = channel.descriptor("64apsk")
     apsk256 = channel.descriptor("256apsk")
-    apsk64_soft = channel.descriptor("64apsk", scale=5000)
-    apsk256_hard = channel.descriptor("256apsk", scale=24000)
+    apsk64_soft = channel.descriptor("64apsk", shift=apsk64.shift + 2)
+    apsk256_hard = channel.descriptor("256apsk", shift=apsk256.shift - 2)
     return [standard_registers(d) for d in (apsk64, apsk256, apsk64_soft, apsk256_hard)]
 
 
 def variant_set():
     """Descriptors that exercise the clamps and odd layouts"""
-    # 64APSK with turned offsets and a soft weight
+    # 64APSK with turned offsets and a softer weight
     spec = channel.CONSTELLATIONS["64apsk"]
-    turned = arith.Descriptor(4, 6000, spec["radius"], spec["points"], [p + 300 for p in spec["offset"]])
+    turned = arith.Descriptor(4, spec["shift"] + 1, spec["radius"], spec["points"],
+                              [p + 300 for p in spec["offset"]])
     entry0 = standard_registers(turned)
 
-    # 256APSK with every ring offset zero
+    # 256APSK with every ring offset zero, and the bits around the shift field set
     spec = channel.CONSTELLATIONS["256apsk"]
-    config = (20000 << 16) | 8
+    config = 0xFFE0FFF0 | (spec["shift"] << 16) | 8
     rings = [(0 << 16) | (31 << 11) | r for r in spec["radius"]]
     entry1 = (config, rings)
 
     # one ring of 16 points, ring count written as 0
-    config = (9000 << 16) | 0
+    config = (10 << 16) | 0
     rings = [(2048 << 16) | (15 << 11) | 1200] + [0] * 7
     entry2 = (config, rings)
 
-    # ring count 15 read as 8, inner ring with a point field of 0 read as one point
-    config = (14000 << 16) | 15
+    # ring count 15 read as 8, inner ring with a point field of 0 read as one point, shift 0
+    config = (0 << 16) | 15
     rings = [(0 << 16) | (0 << 11) | 300]
     rings += [(1024 << 16) | (31 << 11) | r for r in spec["radius"][1:]]
     entry3 = (config, rings)
