@@ -155,8 +155,8 @@ with ``SPACING[n] = round(2 * pi * 4096 / n)``.
    ``w = (255 - 8 * (t mod 16)) >> (t >> 4)``. The nearest candidate has
    weight 255, so the weights never all vanish, and a gain error of the input
    moves every distance alike.
-6. Normalization: ``W = sum(w)``, ``N = sum(w * e')``, L is the bit length of
-   W less one (7 to 9), ``A = (rho * W) >> L`` and ``B = N >> L``.
+6. Normalization: ``W = sum(w)``, ``N = sum(w * e')``, l is the bit length of
+   W less one (7 to 9), ``A = (rho * W) >> l`` and ``B = N >> l``.
 
 B / A is the weighted mean arc over rho, the linearized angle between the
 symbol and its soft expectation. Both are scaled by the same power of two,

@@ -30,7 +30,7 @@ When it has finished the pass's last entry it raises ``track_done`` and
    frame buffer read, rd_en to rd_data    3
    track read, rd_en to rd_data           2
    derotator, input to output             7
-   demapper, input to output              at most 14
+   demapper, input to output              11
    ====================================== ========
 
 frame_writer
@@ -63,9 +63,9 @@ never meet on one buffer. The BIST bus (see ``mbist``) goes to every wrapper.
 pass_control
 ------------
 
-Takes ``frame_valid``/``frame_info``, gives ``frame_release``. Copies the
-frame's descriptor (``constellation_t``, with each ring's ``spacing`` computed) from the
-register bank when the frame's pass 1 starts. Reads the track through the
+Takes ``frame_valid``/``frame_info``, gives ``frame_release``. Starts
+``descriptor_copy`` for the frame's descriptor when the frame's pass 1
+starts. Reads the track through the
 track estimator's port (``track_rd_en``, ``track_rd_addr[6:0]``,
 ``track_rd_data[31:0]`` = {S, P}, latency 2, always granted). Drives the
 group bus to the lanes, all registered and valid in the same cycle:
@@ -79,6 +79,17 @@ when the output FIFO has room for its two groups, counting the FIFO's
 detector) to the first derotated group of the next pass and keeps the maximum
 for ``TURNAROUND_MAX``. It drives the clock-gate enables of the lanes and
 phase detector.
+
+descriptor_copy
+---------------
+
+Inputs ``start`` (pulse), ``select[1:0]`` and the register bank's
+``descriptor_words[3:0][8:0][31:0]``. Takes a snapshot of the selected
+descriptor in the start cycle, clamps the ring count to 1 to 8, and then
+computes one ring's ``spacing`` a cycle with a shared multiplier. Output
+``constellation`` (``constellation_t``) holds until the next start, and
+``ready`` rises 8 cycles after ``start``. The soft path is first used in
+pass 2, long after that.
 
 derotator_lane
 --------------
