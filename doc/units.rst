@@ -63,9 +63,11 @@ never meet on one buffer. The BIST bus (see ``mbist``) goes to every wrapper.
 pass_control
 ------------
 
-Takes ``frame_valid``/``frame_info``, gives ``frame_release``. Starts
-``descriptor_copy`` for the frame's descriptor when the frame's pass 1
-starts. Reads the track through the
+Takes ``frame_valid``/``frame_info``, gives ``frame_release``. Copies the
+frame's descriptor from the register bank when the frame's pass 1 starts,
+clamps the ring count to 1 to 8, and computes each ring's ``spacing`` one
+ring a cycle with a shared multiplier, ready 11 cycles after the copy and so
+long before the first data symbol of pass 2. Reads the track through the
 track estimator's port (``track_rd_en``, ``track_rd_addr[6:0]``,
 ``track_rd_data[31:0]`` = {S, P}, latency 2, always granted). Drives the
 group bus to the lanes, all registered and valid in the same cycle:
@@ -73,23 +75,12 @@ group bus to the lanes, all registered and valid in the same cycle:
 ``group_slope[15:0]``, and for each lane ``lane_symbol[23:0]``,
 ``lane_offset[7:0]`` (o - c_rel, signed), ``lane_tag`` (``lane_tag_t``).
 Raises ``pass_start`` (pulse, with ``pass_number[2:0]``) to the estimator and
-waits for ``track_done`` before the next pass. In pass 5 it issues a word only
-when the output FIFO has room for its two groups, counting the FIFO's
-``beat_taken`` pulses. It counts the turnaround from ``pass_last_in`` (phase
+waits for ``track_done`` before the next pass. In pass 5 it issues a group only
+when the output FIFO has room for it, counting the FIFO's ``beat_taken``
+pulses, so that pass 5 runs at one group a cycle into a ready sink. It counts the turnaround from ``pass_last_in`` (phase
 detector) to the first derotated group of the next pass and keeps the maximum
 for ``TURNAROUND_MAX``. It drives the clock-gate enables of the lanes and
 phase detector.
-
-descriptor_copy
----------------
-
-Inputs ``start`` (pulse), ``select[1:0]`` and the register bank's
-``descriptor_words[3:0][8:0][31:0]``. Takes a snapshot of the selected
-descriptor in the start cycle, clamps the ring count to 1 to 8, and then
-computes one ring's ``spacing`` a cycle with a shared multiplier. Output
-``constellation`` (``constellation_t``) holds until the next start, and
-``ready`` rises 8 cycles after ``start``. The soft path is first used in
-pass 2, long after that.
 
 derotator_lane
 --------------
