@@ -179,8 +179,9 @@ Resets
    ``rst_n`` alone       4 ``clk``      stored and partly output frames are discarded,
                          cycles         the output stream drops ``tvalid`` without
                                         ``tlast``, a BIST run is aborted with no done
-                                        event, counters clear; registers keep their
-                                        values and ``IRQ_STATUS`` bit 4 is set
+                                        event, counters, ``BIST_FAIL`` and ``STATUS``
+                                        bit 1 clear; registers keep their values and
+                                        ``IRQ_STATUS`` bit 4 is set
    ``lite_rst_n`` alone  2 ``lite_clk`` registers and pending commands return to their
                          cycles         reset values; frames in process continue with
                                         their descriptor copy
@@ -197,7 +198,8 @@ Events between the clocks
 Commands and done events cross as toggle pairs. While either reset pin is
 low, the receiving end copies the sending end and raises no event. A command
 written while ``rst_n`` is low is kept pending in the register domain and sent
-after ``rst_n`` rises. A done event raised within one ``clk`` cycle before
+after ``rst_n`` rises. A BIST start that has already reached the core is
+aborted by a later ``rst_n`` like any running BIST, with no done event. A done event raised within one ``clk`` cycle before
 ``rst_n`` is asserted can be lost, and ``IRQ_STATUS`` bit 4 then shows that the
 core was reset.
 
