@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Equivalence of the placed netlist with the RTL
+# Usage: tools/equiv.sh BLOCK OUT_FOLDER RTL_FILES...
+
+set -eu
+block=$1
+out=$(realpath "$2")
+shift 2
+platform=$FLOW_HOME/platforms/asap7/lib/NLDM
+work=$out/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Slow-corner cells, LVT and SLVT, then the SRAM views
+libs=()
+for tag in LVT SLVT; do
+  libs+=("$platform/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz"
+         "$platform/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz"
+         "$platform/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz"
+         "$platform/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib"
+         "$platform/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz")
+done
+libs+=("$platform/fakeram7_256x256.lib" "$platform/fakeram7_128x64.lib")
+
+# Reference from the RTL, without the scan outputs that the RTL ties low
+echo "equiv: reference from ${#@} RTL files"
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+
+# The placed netlist and the synthesis stages that guide the proof
+echo "equiv: placed netlist"
+BLOCK=$block OUT=$out NETLIST=$work/in/place.v laypnr -threads "${THREADS:-4}" -no_splash -exit flow/equiv_netlist.tcl > "$work/netlist.log" 2>&1
+cp -r "$out/stages" "$work/in/stages"
+
+# Prove it in functional mode, scan shift held off
+# Datapath registers have no reset, so their values after reset are free.
+# Where the reference holds an x (a read past the end of an array), any
+# value of the netlist passes there.
+lib_list=$(printf "'%s', " "${libs[@]}")
+golden_x=free
+if grep -q "^x " "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equiv: the reference holds x at: $(grep "^x " "$work/in/ref.findings" | cut -d' ' -f2- | tr '\n' ' ')"
+fi
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/place.v', 'in/ref.v.boxes']
+verilog_design1_top: '$block'
+verilog_design2_top: '$block'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'lite_clk']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, lite_rst_n: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+hints: ['in/stages']
+budget_wall_s: 1200
+threads: ${THREADS:-4}
+report_json: report.json
+log_file: eqcheck.log
+JOB
+echo "equiv: proving"
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,21 @@
+# Crozon-CPR tool commands
+# The Makefile and test scripts call the tools only through these names.
+
+THREADS ?= 4
+
+# Synthesis: $(SYNTH) OUT_FOLDER TOP SDC RTL_FILES...
+SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Place and route: $(PNR) SCRIPT, with OpenROAD's Tcl commands
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation: $(SIM) -f FILE_LIST --top TOP [--seed N]
+SIM = poppy sim
+
+# Equivalence: $(EQUIV) JOB_FILE, or the placed netlist against the RTL by
+# $(EQUIV_PLACED) BLOCK OUT_FOLDER RTL_FILES...
+EQUIV = eqcheck --config
+EQUIV_PLACED = THREADS=$(THREADS) tools/equiv.sh
+
+# Layout pictures, from a DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
