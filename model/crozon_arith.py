@@ -4,7 +4,7 @@ import math
 import random
 import sys
 
-# Integer helpers
+# Integer functions
 
 
 def sat12(x):

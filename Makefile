@@ -1,0 +1,101 @@
+# Crozon-CPR build
+
+include tools/tools.mk
+
+BLOCK := crozon
+OUT := build/$(BLOCK)
+FLOW_HOME ?= /opt/orfs/flow
+export BLOCK FLOW_HOME
+
+RTL := $(shell tclsh scripts/design_value.tcl files)
+SETUP := flow/$(BLOCK)/setup.tcl
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+
+.PHONY: all synth floorplan place equiv early check-floorplan pin-order bumps ci signoff clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# Stages are redone when the content of their inputs changes. Each stage's
+# digest file is rewritten only when the digest differs.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Pin order and bump map, both committed
+pin-order: flow/$(BLOCK)/pin_order.tcl
+flow/$(BLOCK)/pin_order.tcl: rtl/$(BLOCK).sv flow/pin_order.tcl
+	tclsh flow/pin_order.tcl $< $@
+
+bumps: flow/$(BLOCK)/bumps.csv
+flow/$(BLOCK)/bumps.csv signoff/$(BLOCK).sources.toml &: $(SETUP) flow/bump_map.tcl
+	tclsh flow/bump_map.tcl $(BLOCK) flow/$(BLOCK)/bumps.csv signoff/$(BLOCK).sources.toml
+
+# Synthesis
+SYNTH_INPUTS := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(OUT)/synth.digest: FORCE $(SYNTH_INPUTS)
+	$(call digest,$(SYNTH_INPUTS))
+
+synth: $(OUT)/synth.v
+$(OUT)/synth.v: $(OUT)/synth.digest
+	@echo "synth: $(words $(RTL)) RTL files"
+	$(SYNTH) $(OUT) $(BLOCK) constraints/func.sdc $(RTL) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; exit 1)
+	@grep "FLOW-040\|^cells\|^registers\|^area" $(OUT)/synth.log $(OUT)/synth.rpt
+
+# Floorplan, power grid and scan flops
+FLOORPLAN_INPUTS := $(OUT)/synth.v constraints/func.sdc flow/views.tcl flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	$(SETUP) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl flow/$(BLOCK)/bumps.csv
+$(OUT)/floorplan.digest: FORCE $(FLOORPLAN_INPUTS)
+	$(call digest,$(FLOORPLAN_INPUTS))
+
+floorplan: $(OUT)/floorplan.odb
+$(OUT)/floorplan.odb: $(OUT)/floorplan.digest
+	NETLIST=$(OUT)/synth.v OUT=$(OUT) $(PNR) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || (tail -20 $(OUT)/floorplan.log; exit 1)
+	@grep "^floorplan:\|^scan_swap:\|^Design area" $(OUT)/floorplan.log
+
+# Global placement, scan stitching and repair
+PLACE_INPUTS := $(OUT)/floorplan.odb constraints/func.sdc flow/views.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
+	flow/report.tcl $(SETUP)
+$(OUT)/place.digest: FORCE $(PLACE_INPUTS)
+	$(call digest,$(PLACE_INPUTS))
+
+place: $(OUT)/place.odb
+$(OUT)/place.odb: $(OUT)/place.digest
+	OUT=$(OUT) $(PNR) flow/place.tcl > $(OUT)/place.log 2>&1 || (tail -20 $(OUT)/place.log; exit 1)
+	@grep "^place:\|^scan_stitch:\|^Design area" $(OUT)/place.log
+
+# Clock tree, routing, ECO and final stages
+include flow/backend.mk
+
+# Equivalence of the placed netlist with the RTL
+equiv: place
+	$(EQUIV_PLACED) $(BLOCK) $(OUT) $(RTL)
+
+# Constraints and taps on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: place
+	OUT=$(OUT) $(PNR) scripts/check_floorplan.tcl
+
+# Project's own checks
+include scripts/checks.mk
+
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
+# command, then the project's own checks, all run even when one fails
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,39 @@
+# Placement stage
+
+source flow/views.tcl
+source flow/checks.tcl
+set out $::env(OUT)
+
+read_db $out/floorplan.odb
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# Place, timing driven
+global_placement -timing_driven -density $place_density
+
+# Stitch scan chains by location, then let placement take in the new nets
+source flow/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
+
+# Buffer ports and repair slew and load, scan_en included
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+repair_design -case_ports
+
+# Legalize without the channel blockages
+# The legalizer takes a partial blockage as a full one and would empty the
+# channels, so they serve global placement alone.
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+detailed_placement
+check_placement
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage place
+check_stage place
+
+write_db $out/place.odb
+write_def $out/place.def

@@ -1,0 +1,51 @@
+# Crozon-CPR sign-off configuration
+
+include = ["signoff/crozon.limits.toml", "signoff/crozon.sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/crozon/synth.v"
+def = "build/crozon/final.def"
+gds = "build/crozon/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models; the kit ships none for fakeram7_128x64
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan ports in functional mode, where the specification sets no budget: each
+# chain's ports keep 40% of their clock's period outside the block, as in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Peak load: an estimation pass of the workload run, between the figures the
+# bench prints; the supply points come from the bump map
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
