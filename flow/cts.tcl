@@ -1,0 +1,171 @@
+# Clock tree stage
+
+source scripts/corner_views.tcl
+source flow/checks.tcl
+source flow/report.tcl
+source scripts/backend.tcl
+source flow/$::env(BLOCK)/clock.tcl
+set out $::env(OUT)
+
+read_db $out/place.odb
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+source $::env(PNR_SETTINGS)
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_layer
+set block [ord::get_db_block]
+
+# Take the macro clock pins off the clock net
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm $macro_clock_pin]
+    dict set macro_clocks [$inst getName] [[$term getNet] getName]
+    $term disconnect
+}
+puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees of clk and lite_clk
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Find the registers that drive a macro's inputs
+proc macro_drivers {name} {
+    set inputs [get_pins -of_objects [get_cells [escape $name]] -filter "direction == input"]
+    set drivers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[on_macro $pin]} continue
+        lappend drivers $pin
+    }
+    if {![llength $drivers]} { error "cts: no register drives $name" }
+    return $drivers
+}
+
+# Find the least lead of the macro clocks over their input registers
+# Late arrivals are the slow corner's and early ones the fast corner's.
+proc macro_leads {} {
+    set leads {}
+    dict for {name drivers} $::macro_drivers {
+        set clock_pin [get_pins [escape $name]/$::macro_clock_pin]
+        set slow [lmap pin $drivers { get_property $pin arrival_max_rise }]
+        set fast [lmap pin $drivers { get_property $pin arrival_min_rise }]
+        dict set leads $name [list \
+            [expr {[tcl::mathfunc::min {*}$slow] - [get_property $clock_pin arrival_max_rise]}] \
+            [expr {[tcl::mathfunc::min {*}$fast] - [get_property $clock_pin arrival_min_rise]}]]
+    }
+    return $leads
+}
+
+# Find the mean arrival of a clock at its registers at the slow corner
+proc mean_latency {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[on_macro $pin]} continue
+        lappend times [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Give the macros a tree of their own from the root
+# It starts at a buffer beside the root buffer, ahead of the register tree,
+# so that the register tree can then be delayed behind it.
+set loads [lmap term [[$block findNet $clock_main] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+if {[llength $loads] != 1} { error "cts: $clock_main drives [llength $loads] cells, not one root buffer" }
+set root [[lindex $loads 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+set register_tree [lmap term [$root_net getITerms] {
+    expr {[$term isInputSignal] ? "[escape [[$term getInst] getName]]/[[$term getMTerm] getName]" : [continue]}
+}]
+set macro_net [odb::dbNet_create $block clock_macros]
+$macro_net setSigType CLOCK
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_buffer] clock_macro_root]
+[$buffer findITerm A] connect $root_net
+[$buffer findITerm Y] connect $macro_net
+$buffer setLocation {*}[$root getLocation]
+$buffer setPlacementStatus PLACED
+set macro_drivers {}
+dict for {name net} $macro_clocks {
+    [[$block findInst $name] findITerm $macro_clock_pin] connect $macro_net
+    dict set macro_drivers $name [macro_drivers $name]
+}
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets clock_macros -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Delay the register tree behind the macro tree
+# Buffers go in at the root of the register tree, one at a time, until every
+# macro clock leads its input registers by the margins at both corners.
+estimate_parasitics -placement
+for {set count 0} {1} {incr count} {
+    set leads [macro_leads]
+    set slow [tcl::mathfunc::min {*}[lmap {name lead} $leads { lindex $lead 0 }]]
+    set fast [tcl::mathfunc::min {*}[lmap {name lead} $leads { lindex $lead 1 }]]
+    if {$slow >= $macro_lead_slow && $fast >= $macro_lead_fast} break
+    if {$count >= $clock_delay_most} { error "cts: the macros lead by only $slow ps slow, $fast ps fast" }
+    set_dont_touch [insert_buffer -load_pins [get_pins $register_tree] -buffer_cell $clock_delay_buffer \
+        -buffer_name clock_register_delay_$count -net_name clock_register_delay_$count]
+    estimate_parasitics -placement
+}
+puts [format "cts: register tree delayed by %d buffers; macros lead by %.1f ps slow, %.1f ps fast at least" $count $slow $fast]
+dict for {name lead} $leads {
+    puts [format "cts: %s leads by %.1f ps slow, %.1f ps fast" $name {*}$lead]
+}
+
+# Delay lite_clk to the insertion of clk
+# lite_clk reaches its registers through far fewer levels than clk, and every
+# path between the two clocks would then want hold cells. Buffers at its root
+# bring its mean arrival at the slow corner level with clk's.
+set target [mean_latency $clock_main]
+foreach clock $clock_padded {
+    set port_net [get_nets [get_name [get_property [get_ports $clock] net]]]
+    for {set count 0} {[mean_latency $clock] < $target - $clock_delay_step / 2} {incr count} {
+        if {$count >= $clock_delay_most} { error "cts: $clock stays [expr {$target - [mean_latency $clock]}] ps behind $clock_main" }
+        set_dont_touch [insert_buffer -net $port_net -buffer_cell $clock_delay_buffer \
+            -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_$count]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s delayed by %d buffers, mean arrival %.1f ps against %.1f ps" $clock $count [mean_latency $clock] $target]
+}
+
+# Keep the macro tree as it stands
+set nets [list $macro_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set_dont_touch [get_nets [escape [$net getName]]]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set_dont_touch [get_cells [escape [$inst getName]]]
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+}
+global_connect
+detailed_placement
+
+# Time the paths against the built tree
+# Port budgets count from the mean arrival at the registers, which the
+# constraints read once the tree stands.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Report the tree and the timing at both corners
+estimate_parasitics -placement
+report_stage cts
+report_clocks cts
+check_stage cts
+
+write_db $out/cts.odb
+write_def $out/cts.def

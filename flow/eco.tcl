@@ -1,0 +1,111 @@
+# ECO stage
+
+source scripts/corner_views.tcl
+source flow/checks.tcl
+source flow/report.tcl
+source scripts/backend.tcl
+source flow/$::env(BLOCK)/clock.tcl
+source flow/$::env(BLOCK)/eco.tcl
+set out $::env(OUT)
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(PNR_SETTINGS)
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# Time the routed layout on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_clocks eco_start
+
+# Note each cell's master and place, and the pins of each net
+proc layout_state {} {
+    set cells {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+    }
+    list $cells $nets
+}
+lassign [layout_state] cells_before nets_before
+
+# Open the layout for edits
+remove_fillers
+global_route -start_incremental
+
+# Apply the fixes
+if {$eco_repair_setup && [worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+}
+if {$eco_repair_hold && [worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+}
+set index 0
+foreach {pin cell} $eco_delay_cells {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_delay_$index -net_name eco_delay_$index
+    incr index
+}
+foreach {name master} $eco_resizes {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]]} continue
+    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Take the wires off every net whose pins changed or moved
+lassign [layout_state] cells_after nets_after
+set moved {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set moved $name 1 }
+}
+set changed 0
+dict for {name pins} $nets_after {
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $moved [lindex $pin 0]]} { set touched 1 }
+    }
+    if {!$touched} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+}
+puts "eco: [dict size $moved] cells new, resized or moved, $changed nets to route again"
+set overflow [route_globally $out/eco_congestion.rpt -end_incremental]
+puts "eco: global route overflow $overflow"
+
+# Fill the rows again and route the changed nets
+filler_placement [fill_masters $vt_flavors]
+global_connect
+check_placement
+if {$changed} {
+    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    puts "eco: [route_violations $out/eco_drc.rpt] violations after detailed routing"
+}
+
+# Save the layout before extraction
+write_db $out/eco.odb
+write_def $out/eco.def
+
+# Report timing on the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage eco
+report_clocks eco
