@@ -106,16 +106,35 @@ Floorplan
 ---------
 
 The outline is square. It is sized so that the standard cells fill 54% of
-the core less the macro footprints. The ten 33.25 x 84 um macros stand in
-five columns of two, R0 or MY only, so that their M4 pins stay on a vertical
-edge. Columns 1 and 2, and 3 and 4, face each other across channels A and B,
-column 5 faces channel C, and back-to-back columns abut. A south strip about
-35 um high holds the input, frame writer, output stream and registers near
-their pins, and the two 128x64 macros with the phase detector and track
-estimator at its centre. Each channel holds its macros' read registers and
-multiplexer, a write-data register stage and lane logic. Every signal pin is
-on the south edge: the input stream on the west half, the output stream on
-the east half, and clocks, resets, AXI4-Lite, ``irq`` and scan between them.
+the core less the macro footprints. At the first synthesis the cells took
+14,380 um2 with their scan flops, so the core needs
+28,652 + 14,380 / 0.54 = 55,282 um2, about 235.1 um a side. The core keeps
+2.16 um from the die edge, and both are rounded up to multiples of 2.16 um
+(8 rows, 45 M4 tracks), which puts the rows, the M4 tracks and the macro pins
+on one grid: a die of 239.76 um and a core of 235.44 um.
+
+The ten 33.25 x 84 um macros stand in five columns of two, R0 or MY only, so
+that their M4 pins stay on a vertical edge. Column m holds macro m of both
+buffers, buffer 0 below buffer 1, so every pass reads all five columns.
+Columns 1 and 2, and 3 and 4, face each other across channels A and B
+(25.92 um each), column 5 faces channel C (17.35 um) at the east edge, and
+back-to-back columns abut. Stacked macros stand 2.16 um apart, because the
+lowest read-data pin lies 0.048 um above a macro's bottom edge and would
+touch the obstruction of the macro below.
+
+The south strip, 65.28 um high, holds the input, frame writer, output stream
+and registers near their pins, and the two 128x64 macros back to back at
+its centre with their pins facing the phase detector (west) and the track
+estimator (east). Each channel holds its macros' read registers and
+multiplexer, a write-data register stage and lane logic, and is held to 60%
+density in placement so that hold repair in front of the macro pins finds
+room.
+
+Every signal pin is on the south edge, on M3 at a 0.468 um pitch. From west
+to east: the input stream, then ``rst_n`` beside ``s_axis_tready``; the
+clocks; the AXI4-Lite pins with ``lite_rst_n`` between the write and read
+ready pins, and ``irq``; scan; the output stream. Each bus has bit 0 at its
+west end, the order of both neighbors.
 
 Power grid
 ----------
@@ -124,7 +143,11 @@ Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating in
 both directions. M9 (vertical) and M8 (horizontal) carry only power, in wide
 straps that pass under every bump. M7 to M5 straps and the M1 and M2 rails
 carry it down, and M5 straps over the macros reach their M4 supply pins. The
-bump map and the sign-off feed points come from one committed table.
+bump map and the sign-off feed points come from one committed table,
+``flow/crozon/bumps.csv``: 25 bumps in a 5 x 5 grid centred on the die, each
+on a 25 um pad, with the corners on VDD. M8 and M9 straps are 2 um wide and
+repeat every 6.25 um, so four straps of each net pass under every pad, and
+each bump feeds the straps at every crossing of its net under the pad.
 
 The target is a static drop of 3% per rail at 1.25 times peak-load power,
 which equals 2.4% at peak load because static drop is linear in current, or
@@ -137,7 +160,8 @@ Test
 ----
 
 Full scan has 16 chains, each within one clock domain and balanced within
-it. Flops are swapped for scan flops after the floorplan and stitched by
+it: chains 0 to 14 take the 15,660 ``clk`` flops (1,044 each) and chain 15
+the 1,276 ``lite_clk`` flops. Flops are swapped for scan flops after the floorplan and stitched by
 placement. The memory BIST runs March C- with a solid and a checkerboard
 background on all twelve macros in parallel, each wrapper comparing its own
 read data.
