@@ -19,3 +19,6 @@ EQUIV_PLACED = THREADS=$(THREADS) tools/equiv.sh
 
 # Layout pictures, from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Netlist simulation, with the cells' timing left out
+SIM_NETLIST = $(SIM) -nospecify
