@@ -82,7 +82,7 @@ check-floorplan: place
 	OUT=$(OUT) $(PNR) scripts/check_floorplan.tcl
 
 # Project's own checks
--include scripts/checks.mk
+include scripts/checks.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, then the project's own checks, all run even when one fails
