@@ -25,7 +25,7 @@ check() {
 }
 
 # Sign-off on the sources
-check function signoff run signoff/crozon.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+check function signoff run signoff/crozon.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Model's own convergence check
 check model python3 model/check_convergence.py
