@@ -68,8 +68,11 @@ set macro_halo 1.08
 
 # Stacked macros stand apart by this much, because the lowest read-data pin
 # lies 0.048 um above a macro's bottom edge and would touch the obstruction
-# of the macro below. Two halos fill the gap, so it holds no rows.
-set macro_stack_gap 2.16
+# of the macro below. Six M4 tracks keep the pins on the track grid and are
+# too few for the global router to squeeze wires through; a gap of 2.16 um
+# drew wires in and overflowed at the macros' corners. The halos cover the
+# gap, so it holds no rows.
+set macro_stack_gap 0.288
 
 # Channels are held to this density in placement, so that the SRAM hold
 # repair finds room beside the pins.
