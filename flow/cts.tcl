@@ -18,11 +18,18 @@ set_wire_rc -clock -layer $clock_layer
 set block [ord::get_db_block]
 
 # Take the macro clock pins off the clock net
+# A macro behind a clock gate keeps its gated net, since a tree from the
+# root would clock it while the gate is off.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set term [$inst findITerm $macro_clock_pin]
-    dict set macro_clocks [$inst getName] [[$term getNet] getName]
+    set net [[$term getNet] getName]
+    if {$net ne $clock_main} {
+        puts "cts: [$inst getName] stays on its gated clock net $net"
+        continue
+    }
+    dict set macro_clocks [$inst getName] $net
     $term disconnect
 }
 puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"

@@ -49,3 +49,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# AXI4-Lite responses are always OKAY, and registers are whole 32-bit words
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
