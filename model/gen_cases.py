@@ -301,15 +301,16 @@ def case_errors():
 def case_descriptors():
     case = Case("descriptors", variant_set())
     frames = [
-        (True, 0, 22.0, 30.0, 2000.0, "64apsk_turned_offsets"),
-        (False, 1, 24.0, -80.0, 400.0, "256apsk_zero_offsets"),
-        (True, 2, 18.0, 140.0, -3000.0, "one_ring_16_points"),
-        (False, 3, 24.0, 10.0, 200.0, "ring_count_15_single_point_ring"),
-        (True, 3, 24.0, -160.0, 5000.0, "ring_count_15_with_pilots"),
-        (True, 2, 30.0, 0.0, 0.0, "one_ring_gain_1.8_saturated"),
+        (True, 0, 22.0, 30.0, 2000.0, 1.0, "64apsk_turned_offsets"),
+        (False, 1, 24.0, -80.0, 400.0, 1.0, "256apsk_zero_offsets"),
+        (True, 2, 18.0, 140.0, -3000.0, 1.0, "one_ring_16_points"),
+        (False, 3, 24.0, 10.0, 200.0, 1.0, "ring_count_15_single_point_ring"),
+        (True, 3, 24.0, -160.0, 5000.0, 1.0, "ring_count_15_with_pilots"),
+        (True, 2, 30.0, 0.0, 0.0, 1.8, "one_ring_gain_1.8_saturated"),
+        # every entry sum under 13 bits, so that the arctangent scales them up
+        (True, 0, 24.0, -130.0, 1500.0, 0.02, "64apsk_gain_0.02_low_level"),
     ]
-    for number, (pilots, descriptor, es_n0, phase, frequency, label) in enumerate(frames):
-        gain = 1.8 if "gain" in label else 1.0
+    for number, (pilots, descriptor, es_n0, phase, frequency, gain, label) in enumerate(frames):
         case.add_frame(FrameSpec(None, short_symbols(pilots), pilots, descriptor, 600 + number, es_n0_db=es_n0,
                                  phase_deg=phase, frequency_hz=frequency, linewidth_hz=100.0, gain=gain),
                        label=label)
