@@ -3,6 +3,9 @@
 include = ["signoff/crozon.limits.toml", "signoff/crozon.sources.toml"]
 design = "design.json"
 
+# lite_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/crozon/synth.v"
 def = "build/crozon/final.def"
