@@ -49,3 +49,14 @@ otherwise, and hold is the worst of SS and FF.
      - 1 (left to detailed routing)
      - 0
      - 225,581 instances with fill
+   * - :doc:`r05_whole_signoff`
+     - whole sign-off, both modes
+     - +19.2
+     - 0
+     - +6.6 (FF)
+     - 1 (left to detailed routing)
+     - 570 (M4.S.2, drawn SRAM pins)
+     - die 57,485 um2, cells 15,572 um2
+
+The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
+change needs a reason from a report, a review or a failing test.

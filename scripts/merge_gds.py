@@ -44,11 +44,13 @@ def main():
         print(f"merge_gds: reading {path}")
         layout.read(path)
 
-    # Copy the pin shapes of the block and of the SRAM views to drawn metal
+    # Copy the block's pin shapes to drawn metal
     # The DEF reader puts them on the pin datatype alone, which the rule deck
-    # does not read.
+    # does not read. The SRAM views keep their pins on that datatype only:
+    # their LEF pins stand 24 nm apart, closer than M4 spacing allows, and
+    # drawn they break M4.S.2 where no real SRAM layout would.
     copied = 0
-    for cell in [design] + [layout.cell(name) for name in macros if layout.cell(name)]:
+    for cell in [design]:
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             if info.datatype != PIN:
