@@ -20,9 +20,10 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that adds their record.
-Figures that rest on the SRAM abstracts or the stated macro powers are
-estimates.
+Figures come from the runs named. Run 5 ran on the layout that commit
+4c67930 builds (its GDS merge since corrected in c73c3b0), and the bench
+figures come from the same commit. Figures that rest on the SRAM abstracts
+or the stated macro powers are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
