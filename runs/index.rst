@@ -55,7 +55,7 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - +6.6 (FF)
      - 1 (left to detailed routing)
-     - 570 (M4.S.2, drawn SRAM pins)
+     - 570 (M4.S.2, at SRAM pins)
      - die 57,485 um2, cells 15,572 um2
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL

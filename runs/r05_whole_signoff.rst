@@ -37,14 +37,21 @@ DRC.
    synthesized cells               150,000      92,578
    =============================== ============ =============
 
-Every M4.S.2 marker lay on the SRAM pins. The kit has no SRAM layout, so the
-GDS merge drew each SRAM from its LEF and copied the pin shapes to drawn
-M4. The LEF pins are 24 nm squares 24 nm apart, closer than the 40 nm that
-M4 spacing allows, so the drawn pins broke the rule where no real SRAM
-layout would. The merge now keeps the SRAM pins on the pin datatype alone,
-as a stock block's GDS does, and copies only the block's own pins.
+The M4.S.2 markers that were read lie at the lowest read-data pins of the
+lower frame-buffer macros, around y = 69.4 um, where the router's M4 wire
+lands on a pin 24 nm wide: one marker edge is the wire's end at the pin's
+inner edge, and its partner lies 24 nm further inside the macro, where the
+GDS holds no M4 shape. The GDS merge had copied the SRAMs' LEF pins to drawn
+M4, so it now keeps them on the pin datatype alone, as a stock block's GDS
+does. A DRC and LVS run on the new GDS (``--only drc,lvs``) still found the
+same 570 markers, and LVS still passed, so the pins were not the cause. The
+cause is open and listed in ``signoff/pending``.
 
 The power figure counts the macros at what their Liberty gives plus the
 stated 8 and 2 mW, so it is an estimate. The project's own IR check, with
 the macros at exactly the stated powers, read 1.14% (VDD) and 1.19% (VSS)
 at 1.25 times peak, against 3%.
+
+A second whole run on the new GDS was stopped after 20 checks had passed,
+once the DRC-only run showed the markers unchanged, so run 5 stays the
+record.

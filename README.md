@@ -13,16 +13,17 @@ grid fed from package bumps.
 <img src="runs/r04_layout.png" width="300" alt="Layout of run 4">
 
 **Status: not signed off.** The whole sign-off of run 5 passed every check
-but DRC, which the SRAM pins drawn into the GDS broke. The GDS merge has
-been corrected, and the open items are in `signoff/pending` and below. The
+but DRC, which found 570 M4.S.2 spacing markers where router wires land on
+the lowest read-data pins of the lower frame-buffer macros. Their cause is
+open, and the open items are in `signoff/pending` and below. The
 RTL is frozen at commit f87d01f: from there on an RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named. Run 5 ran on the layout that commit
-4c67930 builds (its GDS merge since corrected in c73c3b0), and the bench
-figures come from the same commit. Figures that rest on the SRAM abstracts
+4c67930 builds, and the bench figures come from the same commit; the later
+GDS change left the layout and the DRC count as they were. Figures that rest on the SRAM abstracts
 or the stated macro powers are estimates.
 
 | target | limit | measured | run |
@@ -37,7 +38,7 @@ or the stated macro powers are estimates.
 | longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | bench `throughput` |
 | pass turnaround | <= 60 cycles | 33 (54 on a frame that ends in a pilot block) | bench |
 | input stall at 500 Mbaud | 0 | 0 | bench `throughput` |
-| DRC (ASAP7: no class beyond a stock block's) | none | 570 M4.S.2 markers on drawn SRAM pins | run 5 |
+| DRC (ASAP7: no class beyond a stock block's) | none | 570 M4.S.2 markers at SRAM pins | run 5 |
 | instances | about 50,000 | 92,578 cells after synthesis | [run 1](runs/r01_lane_count.rst), run 5 |
 
 ## Using the repository
@@ -84,8 +85,9 @@ files stay out of the checkout.
 
 ## Open items
 
-- DRC: run 5 found 570 M4.S.2 markers on the SRAM pins that the GDS merge
-  drew from their LEF. The merge now leaves them on the pin datatype.
+- DRC: run 5 found 570 M4.S.2 markers (in the sampled windows) where router
+  wires land on the lowest read-data pins of the lower frame-buffer macros.
+  Keeping the SRAM pins off drawn metal in the GDS did not change the count.
 - The block has about 92,600 cells against the plan's estimate of 50,000,
   and `LANES` stays at 5 (run 1).
 - Four mutants survive the bench, as `tb/README.rst` lists with their
