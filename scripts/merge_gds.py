@@ -7,6 +7,7 @@ import sys
 import pya
 
 PIN, DRAWN = 251, 0
+OUTLINE = 235
 
 
 # KLayout takes sys.exit with a message for success, so print and exit 1
@@ -25,7 +26,7 @@ def main():
     options.lefdef_config.lef_files = lefs.split()
     options.lefdef_config.read_lef_with_def = False
     # Draw every cell from its LEF, so that the SRAMs, which have no layout
-    # in the kit, keep their pins.
+    # in the kit, get their outline.
     options.lefdef_config.macro_resolution_mode = 1
     layout = pya.Layout()
     layout.read(design_def, options)
@@ -34,21 +35,37 @@ def main():
         fail(f"{design_def} has no cell {top}")
 
     # Empty the cells that the kit's GDS will fill
-    # The SRAMs have no layout in the kit, so they keep their LEF view.
+    # The SRAMs have no layout in the kit, so each keeps only its outline,
+    # to be replaced by the memory's own layout at chip assembly. Their LEF
+    # pins and supply bars are an abstract, which puts signal pins 24 nm
+    # from the bars in line with them, and must not be drawn as metal.
     macros = set(blocks.split())
+    outline = layout.find_layer(OUTLINE, DRAWN)
+    if outline is None:
+        fail(f"the LEF views gave no outline layer {OUTLINE}/{DRAWN}")
+    kept = 0
     for cell in layout.each_cell():
-        if cell.cell_index() == design.cell_index() or cell.name.startswith("VIA") or cell.name in macros:
+        if cell.cell_index() == design.cell_index() or cell.name.startswith("VIA"):
+            continue
+        if cell.name in macros:
+            for index in layout.layer_indexes():
+                if index != outline:
+                    cell.shapes(index).clear()
+            if cell.shapes(outline).is_empty():
+                fail(f"SRAM {cell.name} has no outline")
+            kept += 1
             continue
         cell.clear()
+    if kept != len(macros):
+        fail(f"{kept} of {len(macros)} SRAM cells found in {design_def}")
+    print(f"merge_gds: {kept} SRAM cells kept as their outline")
     for path in cells.split():
         print(f"merge_gds: reading {path}")
         layout.read(path)
 
     # Copy the block's pin shapes to drawn metal
     # The DEF reader puts them on the pin datatype alone, which the rule deck
-    # does not read. The SRAM views keep their pins on that datatype only:
-    # their LEF pins stand 24 nm apart, closer than M4 spacing allows, and
-    # drawn they break M4.S.2 where no real SRAM layout would.
+    # does not read.
     copied = 0
     for cell in [design]:
         for index in layout.layer_indexes():
