@@ -135,3 +135,13 @@ $(POWER)/workload.vcd: $(POWER)/window.txt scripts/power_window.sv
 
 ir-125: $(POWER)/workload.vcd
 	$(RUN_CHECK) IR_125 $(CHECKS)/ir_125.log env DB=$(IR_DB) VCD=$< OUT=$(CHECKS)/ir BUMPS=$(BUMPS) $(PNR) scripts/ir_125.tcl
+
+# Drop maps and tables of the IR analysis page, from a fresh ir-125 run
+# IR_RUN names the run record that the figures belong to, such as r09_ir.
+.PHONY: ir-page
+IR_PAGE ?= doc
+ir-page:
+	@test -n "$(IR_RUN)" || (echo "ir-page: give IR_RUN, the run record of the analysis"; exit 1)
+	$(MAKE) --no-print-directory ir-125
+	python3 scripts/ir_page.py $(CHECKS)/ir $(POWER)/window.txt $(BUMPS) signoff/$(BLOCK).limits.toml $(IR_RUN) $(IR_PAGE)
+

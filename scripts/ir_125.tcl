@@ -3,6 +3,36 @@
 source flow/$::env(BLOCK)/setup.tcl
 source scripts/check_common.tcl
 
+# Name the unit that an instance's power belongs to
+# Registers and macros keep their hierarchy in their names, so the first
+# level of the name is the unit. Synthesis flattened the logic between
+# them, so a cell without such a name takes the unit that most of the
+# loads on its outputs belong to, followed through further unnamed cells.
+proc unit_of {inst} {
+    global units
+    if {[dict exists $units $inst]} { return [dict get $units $inst] }
+    dict set units $inst ""
+    set votes {}
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set unit [unit_of [$load getInst]]
+            if {$unit ne ""} { dict incr votes $unit }
+        }
+    }
+    set best ""
+    set most 0
+    dict for {unit count} $votes {
+        if {$count > $most} {
+            set best $unit
+            set most $count
+        }
+    }
+    dict set units $inst $best
+    return $best
+}
+
 run_check IR_125 {
     set db [input_file DB]
     set vcd [input_file VCD]
@@ -10,6 +40,7 @@ run_check IR_125 {
     set limits_file signoff/$::env(BLOCK).limits.toml
     set folder $::env(OUT)
     file mkdir $folder
+    file delete $folder/power.tsv $folder/summary.tsv
     set scale 1.25
     set least_coverage 95.0
 
@@ -38,6 +69,7 @@ run_check IR_125 {
     read_sdc constraints/func.sdc
     source $platform/setRC.tcl
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
 
     # Time the clocks through their tree where there is one
     if {[clock_tree_built {clk lite_clk}]} {
@@ -67,23 +99,27 @@ run_check IR_125 {
 
     # Power of each instance at peak, the macros at their stated power
     # The pins whose activity came from the dump are counted, as the
-    # power would otherwise rest on default activities.
+    # power would otherwise rest on default activities. What Liberty gives
+    # for a macro is kept for the table but not counted.
     set scene [sta::cmd_scene]
     set logic 0.0
     set macros 0.0
+    set macro_liberty 0.0
     set powers {}
     set pins 0
     set dumped 0
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
+        set computed [lindex [sta::instance_power $cell $scene] 3]
         if {[dict exists $macro_watts $master]} {
             set watts [dict get $macro_watts $master]
             set macros [expr {$macros + $watts}]
+            set macro_liberty [expr {$macro_liberty + $computed}]
         } else {
-            set watts [lindex [sta::instance_power $cell $scene] 3]
+            set watts $computed
             set logic [expr {$logic + $watts}]
         }
-        lappend powers [string map {\\ {}} [get_full_name $cell]] $watts
+        lappend powers [sta::sta_to_db_inst $cell] $watts $computed
         if {[$cell liberty_cell] eq "NULL"} continue
         foreach pin [get_pins -quiet -of_objects $cell] {
             if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
@@ -98,21 +134,49 @@ run_check IR_125 {
     set peak [expr {$logic + $macros}]
     puts [format "ir_125: peak power %.1f mW: logic %.1f mW, macros %.1f mW (stated powers, an estimate)" \
         [expr {$peak * 1e3}] [expr {$logic * 1e3}] [expr {$macros * 1e3}]]
+    puts [format "ir_125: the macros' Liberty gives %.1f mW, which is not counted" [expr {$macro_liberty * 1e3}]]
 
-    # Scale every instance to 1.25 times its peak power
-    foreach {name watts} $powers {
-        set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}]
+    # Name the unit of every instance
+    set units {}
+    lassign [clock_network clk] tree
+    lassign [clock_network lite_clk] lite_tree
+    foreach inst [concat $tree $lite_tree] { dict set units $inst "clock tree" }
+    foreach inst [$block getInsts] {
+        if {[regexp {^([^.]+)\.} [string map {\\ {}} [$inst getName]] -> unit]} { dict set units $inst $unit }
     }
-    puts [format "ir_125: analysed at %.1f mW" [expr {$scale * $peak * 1e3}]]
+    interp recursionlimit {} 20000
+
+    # Write the power table and scale every instance to 1.25 times its peak
+    set stream [open $folder/power.tsv w]
+    puts $stream "instance\tmaster\tunit\tx0_um\ty0_um\tx1_um\ty1_um\tpeak_w\tliberty_w"
+    foreach {inst watts computed} $powers {
+        set name [string map {\\ {}} [$inst getName]]
+        set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}]
+        if {$watts == 0.0} continue
+        set box [$inst getBBox]
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {double($value) / $dbu}] }]
+        puts $stream [join [list $name [[$inst getMaster] getName] [unit_of $inst] {*}$corners $watts $computed] \t]
+    }
+    close $stream
+    puts [format "ir_125: analysed at %.1f mW, instance powers in %s" [expr {$scale * $peak * 1e3}] $folder/power.tsv]
 
     # Resistances
     # The kit gives M8 and M9 no resistance. They take M7's sheet
     # resistance, as the sign-off does, which is above the extraction
-    # rules' figure.
+    # rules' figure. setRC.tcl converts with the units of the first Liberty
+    # file, and sourced before any Liberty it leaves every layer near zero,
+    # so a layer of the grid without resistance stops the check.
     set tech [ord::get_db_tech]
     foreach layer {M8 M9} {
         [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
     }
+    set resistances {}
+    foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+        set ohms [[$tech findLayer $layer] getResistance]
+        if {$ohms < 0.01} { error "$layer has a resistance of $ohms ohm" }
+        lappend resistances "$layer [format %.3g $ohms]"
+    }
+    puts "ir_125: ohms a square or a cut: [join $resistances {, }]"
 
     # Feed each rail at its bumps
     set stream [open $bumps]
@@ -131,6 +195,18 @@ run_check IR_125 {
 
     # Analyse each rail
     set worst {}
+    set record [open $folder/summary.tsv w]
+    puts $record "database\t$db"
+    puts $record "activity\t$vcd"
+    puts $record "bumps\t$bumps"
+    puts $record "die_um\t[format %.3f [expr {[[$block getDieArea] xMax] / double($dbu)}]]"
+    puts $record "supply_v\t$supply"
+    puts $record "scale\t$scale"
+    puts $record "limit_pct\t$limit"
+    puts $record "coverage_pct\t[format %.1f $coverage]"
+    puts $record "logic_mw\t[format %.3f [expr {$logic * 1e3}]]"
+    puts $record "macro_mw\t[format %.3f [expr {$macros * 1e3}]]"
+    puts $record "macro_liberty_mw\t[format %.3f [expr {$macro_liberty * 1e3}]]"
     foreach net {VDD VSS} level [list $supply 0.0] {
         if {![llength [dict get $sources $net]]} { error "no $net bump in $bumps" }
         set source_file $folder/[string tolower $net].vsrc
@@ -150,7 +226,7 @@ run_check IR_125 {
         set stream [open $voltage_file]
         gets $stream header
         set drop -1.0
-        set place ""
+        set place {}
         set pins 0
         while {[gets $stream line] >= 0} {
             set fields [split $line ,]
@@ -161,16 +237,23 @@ run_check IR_125 {
             set value [expr {abs([lindex $fields 5] - $level)}]
             if {$value > $drop} {
                 set drop $value
-                set place "[lindex $fields 0] at ([lindex $fields 3], [lindex $fields 4])"
+                set place [list [string map {\\ {}} [lindex $fields 0]] [lindex $fields 3] [lindex $fields 4]]
             }
         }
         close $stream
         if {!$pins} { error "no instance pin in $voltage_file" }
         set percent [expr {100.0 * $drop / $supply}]
-        puts [format "ir_125: %s drop %.2f mV, %.2f%% of %.2f V at %s (%.2f%% at peak), %d pins" \
-            $net [expr {$drop * 1e3}] $percent $supply $place [expr {$percent / $scale}] $pins]
+        lassign $place inst x y
+        puts [format "ir_125: %s drop %.2f mV, %.2f%% of %.2f V at %s at (%.2f, %.2f) (%.2f%% at peak), %d pins" \
+            $net [expr {$drop * 1e3}] $percent $supply $inst $x $y [expr {$percent / $scale}] $pins]
+        puts $record "${net}_drop_mv\t[format %.3f [expr {$drop * 1e3}]]"
+        puts $record "${net}_drop_pct\t[format %.3f $percent]"
+        puts $record "${net}_instance\t$inst"
+        puts $record "${net}_x_um\t$x"
+        puts $record "${net}_y_um\t$y"
         dict set worst $net $percent
     }
+    close $record
 
     # Judge each rail
     set over [dict filter $worst script {net percent} { expr {$percent > $limit} }]
