@@ -69,6 +69,9 @@ $(OUT)/place.odb: $(OUT)/place.digest
 # Clock tree, routing, ECO and final stages
 include flow/backend.mk
 
+# Hand-off views and their read-back
+include flow/views.mk
+
 # Equivalence of the placed netlist with the RTL
 equiv: place
 	$(EQUIV_PLACED) $(BLOCK) $(OUT) $(RTL)
