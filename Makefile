@@ -87,6 +87,9 @@ check-floorplan: place
 # Project's own checks
 include scripts/checks.mk
 
+# Bump map and pin order pages from the final layout
+include scripts/docs.mk
+
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command, then the project's own checks, all run even when one fails
 signoff: finish

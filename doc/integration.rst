@@ -1,0 +1,205 @@
+Integration notes
+=================
+
+Crozon-CPR is a hard block of 239.76 um square that you place in the
+demodulator's datapath column, one for each carrier, between timing recovery
+and the LLR stage. It abuts both neighbours along its south edge and takes
+its supply from bumps on a 50 um grid over the whole block. This page gives
+what the chip must provide at the block's pins and bumps. The ports and
+registers are specified in :doc:`interface`. Figures from the layout come
+from the whole sign-off of run 5, which is not a pass: its DRC check failed
+(see Known limits).
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============ ========= ===================================================
+   pin          frequency source
+   ============ ========= ===================================================
+   ``clk``      1.0 GHz   core clock
+   ``lite_clk`` 500 MHz   ``clk`` divided by two outside the block, rising
+                          edges aligned with those of ``clk``
+   ============ ========= ===================================================
+
+The block's constraints define both clocks at their pins with coincident
+rising edges and no latency, and sign-off treats them as related clocks of a
+fixed phase. Every path between the two clocks is timed as a synchronous
+path, and there is no synchronizer. The block therefore assumes zero skew
+between the rising edges at its ``clk`` and ``lite_clk`` pins. The only
+allowance is the clock uncertainty that every path carries (30 ps for setup
+and 8 ps for hold), so you must deliver the two clocks with their rising
+edges aligned at the pins and count any skew between them against that
+allowance. The skew that the paths between the clocks would tolerate beyond
+it has not been measured.
+
+The clock pins are timed with a BUFx4 driver (BUFx2 in shift mode), and the
+clock paths inside the block are held to a 60 ps slew. Run 5 measured the
+mean clock arrival at the registers, counted from the pins, as follows.
+
+.. table:: Mean clock arrival at the registers, functional mode (run 5)
+
+   ============ ======== ======== ========
+   clock        SS       TT       FF
+   ============ ======== ======== ========
+   ``clk``      370 ps   279 ps   227 ps
+   ``lite_clk`` 388 ps   292 ps   237 ps
+   ============ ======== ======== ========
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, so you must
+assert and release each one in step with that clock. Each has a minimum
+length, long enough for the clock gates, pipelines and toggle pairs that it
+must clear.
+
+.. table:: Resets
+
+   ============== ========== ======================== ===================
+   pin            clock      minimum length           input budget
+   ============== ========== ======================== ===================
+   ``rst_n``      ``clk``    4 ``clk`` cycles         400 ps
+   ``lite_rst_n`` lite_clk   2 ``lite_clk`` cycles    600 ps
+   ============== ========== ======================== ===================
+
+When both are asserted together, the longer minimum applies. Each reset
+alone is allowed: a core reset discards the frames in process and sets
+``IRQ_STATUS`` bit 4, and a register reset leaves the frames in process
+running with their copied descriptor. No port accepts a transfer while the
+logic behind it is in reset, and every port accepts one in the first cycle
+after its reset ends. :doc:`interface` (Resets) gives the full effect of
+each reset.
+
+Port budgets
+------------
+
+The budget of a port is the time outside the block, counted from the mean
+clock arrival at the registers. The block's own share is the rest of the
+period less the clock uncertainty. Inputs are timed with a BUFx2 driver and
+outputs with a 4 fF load, and the slew at every pin is limited to 200 ps.
+The minimum delay outside the block is zero on every port, so a neighbour's
+flop can drive an input or take an output directly.
+
+.. table:: Port budgets in functional mode
+
+   ====================================== ========== ======= ========
+   ports                                  clock      inputs  outputs
+   ====================================== ========== ======= ========
+   ``s_axis_*``, ``rst_n``                ``clk``    400 ps  400 ps
+   ``m_axis_*``                           ``clk``    450 ps  450 ps
+   ``s_axil_*``, ``irq``                  lite_clk   1.0 ns  1.0 ns
+   ``lite_rst_n``                         lite_clk   600 ps  --
+   ``scan_in[14:0]``, ``scan_out[14:0]``  ``clk``    400 ps  400 ps
+   ``scan_in[15]``, ``scan_out[15]``      lite_clk   800 ps  800 ps
+   ====================================== ========== ======= ========
+
+``s_axis_tready`` is gated by ``rst_n`` and the AXI4-Lite ready outputs by
+``lite_rst_n``, so those outputs have a combinational path from the reset
+pin. Run 5 met every budget, and the clock arrival at the port registers
+was within 9.3 ps of the mean.
+
+South edge
+----------
+
+Every one of the 397 signal pins lies on the south edge, on M3 at a
+0.468 um pitch. From west to east they are the input stream, the clocks, the
+AXI4-Lite pins with ``irq``, scan, and the output stream, and every bus has
+bit 0 at its west end, the bit order of both neighbours. Each reset pin
+stands beside the ready pins that it gates. :doc:`pin_order` lists every pin
+with its position, as the final layout places it. Signals are routed on M1
+to M7 inside the block, and nothing but supply lies on M8 and M9.
+
+Bumps and supply
+----------------
+
+The block is fed through 25 bumps of 25 um pads on a 50 um grid, VDD and VSS
+alternating, with a VDD bump at each corner. The chip's bumps must sit at
+the positions that :doc:`bump_map` gives, because the M8 and M9 straps pass
+under those pads and the IR analysis feeds the grid there.
+
+The specification allows a static drop of 3% per rail at 1.25 times
+peak-load power. The block's drop is counted from the bumps, so any drop in
+the package and bumps adds to it, and the chip may use only what the block
+leaves. The project's own IR check on run 5 found 1.14% on VDD and 1.19% on
+VSS at 1.25 times peak, so about 1.8% of the supply is left to the chip on
+each rail. These figures rest on the stated macro powers and are estimates.
+
+Power
+-----
+
+The peak load is an estimation pass while the next 256APSK frame arrives at
+500 Mbaud. The power check of run 5 found 175.1 mW over that window at the
+typical corner. The figure is an estimate, because the SRAM views carry no
+real power: each 256x256 macro was counted at what its view gives plus the
+stated 8 mW, and each 128x64 macro plus the stated 2 mW.
+
+.. table:: Power at peak load, estimate (run 5)
+
+   ================================= ===========
+   share                             power
+   ================================= ===========
+   macros                            118.2 mW
+   sequential cells                  26.1 mW
+   combinational cells               20.7 mW
+   clock tree                        10.1 mW
+   total, leakage included           175.1 mW
+   ================================= ===========
+
+Scan
+----
+
+Full scan has 16 chains, each within one clock domain. Chains 0 to 14 hold
+the 15,660 ``clk`` flops, 1,044 each, and chain 15 holds the 1,276
+``lite_clk`` flops, so a full load takes 1,276 shift cycles. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and the order of its flops is given
+in the scan chain table in the hand-off views.
+
+To shift, hold ``scan_en`` high and run both clocks at 100 MHz with their
+rising edges aligned. In shift mode every scan port, ``scan_en`` and every
+other input and output have 4.0 ns of the 10 ns period outside the block,
+and every input, the clocks included, is timed with a BUFx2 driver. In
+functional mode ``scan_en`` must be held low.
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- with a solid and a checkerboard background on
+all twelve macros at once. You run it through the registers:
+
+#. Write 1 to bit 1 of ``IRQ_ENABLE`` if you want ``irq`` at the end of the
+   run.
+#. Write 1 to bit 0 of ``COMMAND``. The command crosses to the ``clk``
+   domain, so ``STATUS`` bit 0 (BIST running) may take a few ``lite_clk``
+   cycles to rise.
+#. Wait for ``irq`` with ``IRQ_STATUS`` bit 1 (BIST done), or poll until
+   ``STATUS`` bit 0 falls.
+#. Read ``STATUS`` bit 1, which is set when the run passed, and
+   ``BIST_FAIL``, whose bits 11:0 mark the macros that failed (0 to 9 the
+   frame buffers, 10 the slot sums, 11 the track).
+#. Write 1 to bit 1 of ``IRQ_STATUS`` to clear the done event.
+
+A run takes at least 5,120 ``clk`` cycles (ten March C- operations on each
+of 256 addresses, for two backgrounds). It overwrites both frame buffers.
+A start during traffic holds the input from the next frame boundary
+(``STATUS`` bit 2), lets the buffered frames finish, runs the BIST and then
+resumes the input. A start while a run is busy is ignored, and ``rst_n``
+aborts a run without a done event.
+
+Known limits
+------------
+
+A frame without pilots has the header as its only anchor, so its track rests
+on decisions alone. It holds only while the phase drift over the frame
+stays under half a point spacing, which for 256APSK at 500 Mbaud bounds the
+frequency offset at about 950 Hz without noise, and at about 775 Hz at an
+Es/N0 of 24 dB. The block marks such frames with ``m_axis_tuser`` bit 18
+(``no_pilots``) and ``STATUS`` bit 7, so that the LLR stage or software can
+treat them with care. The tail of a frame after its last pilot block follows
+the last segment's slope, so strong phase noise can slip it.
+:doc:`algorithm` (Limits of the method) gives the figures.
+
+The block is not signed off. Run 5 passed every check but DRC, which found
+570 M4.S.2 spacing markers where router wires land on the lowest read-data
+pins of the lower frame-buffer macros, and their cause is open.
