@@ -76,7 +76,8 @@
       "+test=lite_reset",
       "+test=resets",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/plan.rst",

@@ -132,8 +132,9 @@ any enabled cause is pending.
    0x00C    ``IRQ_STATUS``       W1C  bit 0 frame output, 1 BIST done, 2 slot-mark error,
                                       3 format error, 4 core reset seen
    0x010    ``IRQ_ENABLE``       RW   the same bits; reset value 0
-   0x014    ``BIST_FAIL``        RO   bits 11:0, a failing macro of the last BIST run
-                                      (0 to 9 frame buffers, 10 slot sums, 11 track)
+   0x014    ``BIST_FAIL``        RO   bits 11:0, one for each macro, set when it failed
+                                      the last BIST run (0 to 9 frame buffers, 10 slot
+                                      sums, 11 track)
    0x018    ``FRAME_COUNT``      RO   frames output
    0x01C    ``SLOT_ERRORS``      RO   frames with a slot-mark error
    0x020    ``FORMAT_ERRORS``    RO   format errors
