@@ -26,8 +26,33 @@ libs+=("$platform/fakeram7_256x256.lib" "$platform/fakeram7_128x64.lib")
 echo "equiv: reference from ${#@} RTL files"
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+if ! gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1; then
+  tail -20 "$work/ref.log"
+  echo "equiv: FAIL no reference from the RTL, see $work/ref.log"
+  exit 1
+fi
+if [ ! -s "$work/in/ref.findings" ]; then
+  echo "equiv: FAIL the reference findings $work/in/ref.findings are missing"
+  exit 1
+fi
+
+# Refuse a reference that holds an x
+# The reference writes x of its own as the default of a register that holds
+# its value (Const) and past the end of a select whose index the reader found
+# in range (Index). These are left to the proof, which under golden_x free
+# must hold for every value of them. A read that can pass an end (SV-276),
+# any other x, z, an undriven net or a full or parallel case stops the job
+# here, because the RTL has to be fixed rather than the proof relaxed.
+x_places=$(awk '($1 == "x" && $2 != "Const" && $2 != "Index") || $1 == "z" || $1 == "undriven" || $1 == "full_case" || $1 == "parallel_case"' "$work/in/ref.findings")
+x_reads=$(grep "^Warning: \[SV-276\]" "$work/ref.log" || true)
+if [ -n "$x_places$x_reads" ]; then
+  [ -z "$x_places" ] || echo "$x_places" | sed 's/^/equiv:   /'
+  [ -z "$x_reads" ] || echo "$x_reads" | sed 's/^/equiv:   /'
+  echo "equiv: FAIL the reference holds x (see $work/in/ref.findings and $work/ref.log)"
+  exit 1
+fi
+echo "equiv: no x in the reference beyond held registers and in-range selects"
 
 # The placed netlist and the synthesis stages that guide the proof
 echo "equiv: placed netlist"
@@ -36,14 +61,7 @@ cp -r "$out/stages" "$work/in/stages"
 
 # Prove it in functional mode, scan shift held off
 # Datapath registers have no reset, so their values after reset are free.
-# Where the reference holds an x (a read past the end of an array), any
-# value of the netlist passes there.
 lib_list=$(printf "'%s', " "${libs[@]}")
-golden_x=free
-if grep -q "^x " "$work/in/ref.findings"; then
-  golden_x=dont_care
-  echo "equiv: the reference holds x at: $(grep "^x " "$work/in/ref.findings" | cut -d' ' -f2- | tr '\n' ' ')"
-fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -52,7 +70,7 @@ verilog_design1_top: '$block'
 verilog_design2_top: '$block'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'lite_clk']
 control_rule: off
