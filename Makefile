@@ -87,6 +87,9 @@ check-floorplan: place
 # Project's own checks
 include scripts/checks.mk
 
+# Memory BIST on the final netlist
+include scripts/bist.mk
+
 # Bump map and pin order pages from the final layout
 include scripts/docs.mk
 
