@@ -20,18 +20,24 @@ set_wire_rc -clock -layer $clock_layer
 set_thread_count $::env(THREADS)
 
 # Keep routing capacity back for the detailed router
-# Over the macros only M5 to M7 are free, so every horizontal wire that
-# crosses a column of macros takes M6, which keeps its whole capacity. The
-# vertical M3 and M5 keep most of theirs too, because the pins of four
-# macros meet in each channel where the macro rows join. The pin layer M2
-# gives up most.
-set route_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Route globally and read the overflow from the router's final table
+# A full route after an incremental session can leave that session's
+# congestion report behind, so the count is taken from the table.
+proc route_overflow {report args} {
+    with_output_to_variable text [list route_globally $report {*}$args]
+    puts -nonewline $text
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+        error "route: no congestion table in the global router's output"
+    }
+    return $overflow
+}
+
 # Route globally and judge congestion
-set overflow [route_globally $out/route_congestion.rpt -allow_congestion]
+set overflow [route_overflow $out/route_congestion.rpt -allow_congestion]
 puts "route: global route overflow $overflow"
 estimate_parasitics -global_routing
 report_clocks global_route
@@ -42,12 +48,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-set overflow [route_globally $out/route_congestion.rpt -end_incremental]
+set overflow [route_overflow $out/route_congestion.rpt -end_incremental]
 
 # Route again in full where the update of the repaired nets left overflow
 if {$overflow > 0} {
     puts "route: global route overflow $overflow after the incremental update"
-    set overflow [route_globally $out/route_congestion.rpt -allow_congestion]
+    set overflow [route_overflow $out/route_congestion.rpt -allow_congestion]
 }
 estimate_parasitics -global_routing
 report_stage repaired_route
@@ -57,12 +63,7 @@ puts "route: global route overflow $overflow after repair"
 # Stop short of detailed routing while the global route overflows or setup
 # misses by more than this (ps) at the slow corner
 set setup_floor -30
-# A few tracks over at the corner where the pins of four stacked macros meet
-# a channel are left to the detailed router, which has the spare capacity
-# that the adjustments hold back; the routing check judges the result.
-set overflow_limit 5
-if {$overflow > $overflow_limit} { error "route: global route overflows by $overflow tracks, see $out/route_congestion.rpt" }
-if {$overflow > 0} { puts "route: $overflow tracks over, left to detailed routing (see $out/route_congestion.rpt)" }
+if {$overflow > 0} { error "route: global route overflows by $overflow tracks, see $out/route_congestion.rpt" }
 set setup_wns [worst_slack -max -scene slow]
 if {$setup_wns < $setup_floor} { error "route: setup misses by [expr {-$setup_wns}] ps at the slow corner" }
 

@@ -121,6 +121,34 @@ foreach inst [$block getInsts] {
 }
 verdict halos [expr {![llength $intruders]}] "[llength $intruders] cells within $macro_halo um of a macro"
 
+# Stack gaps: closed to signal wires on the macros' own layers
+set frames [lmap inst $macros {expr {[[$inst getMaster] getName] eq $frame_macro_master ? [box [$inst getBBox]] : [continue]}}]
+set gaps {}
+foreach lower $frames {
+    foreach upper $frames {
+        if {[lindex $lower 0] == [lindex $upper 0] && [lindex $upper 1] > [lindex $lower 3]} {
+            lappend gaps [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] \
+                [expr {[lindex $upper 1] - round($stack_gap_clearance * $dbu)}]]
+        }
+    }
+}
+set bad {}
+foreach gap $gaps {
+    foreach layer $stack_gap_layers {
+        set closed 0
+        foreach obstruction [$block getObstructions] {
+            set shape [$obstruction getBBox]
+            if {[[$shape getTechLayer] getName] ne $layer} continue
+            if {[$shape xMin] <= [lindex $gap 0] && [$shape yMin] <= [lindex $gap 1] &&
+                [$shape xMax] >= [lindex $gap 2] && [$shape yMax] >= [lindex $gap 3]} { set closed 1 }
+        }
+        if {!$closed} { lappend bad "gap at ([um [lindex $gap 0]], [um [lindex $gap 1]]) open on $layer" }
+    }
+}
+if {[llength $gaps] != 5} { lappend bad "[llength $gaps] stack gaps, planned 5" }
+verdict stack_gaps [expr {![llength $bad]}] \
+    "[llength $gaps] gaps between stacked macros closed on [join $stack_gap_layers {, }][expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+
 # Channel density stays near the placement limit
 # The channels are the gaps between the frame buffer columns, and between
 # the last column and the core edge, above the south strip.
@@ -256,7 +284,7 @@ proc scan_loads {net} {
             if {![$term isInputSignal]} continue
             set pin [[$term getMTerm] getName]
             if {$pin eq "SI"} { lappend found $term; continue }
-            if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+            if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[[$term getInst] getMaster] getName]]} {
                 foreach output [[$term getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
@@ -326,7 +354,7 @@ while {[llength $nets]} {
     set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     set widest [expr {max($widest, [llength $loads])}]
     foreach term $loads {
-        if {[regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[[$term getInst] getMaster] getName]]} {
             incr buffers
             lappend nets [[[$term getInst] findITerm Y] getNet]
         } else {
@@ -336,6 +364,40 @@ while {[llength $nets]} {
 }
 verdict scan_enable [expr {$port_loads <= 4 && $widest <= 100 && $pins >= $flops}] \
     "scan_en reaches $pins pins through $buffers buffers, the port drives $port_loads, at most $widest loads a net"
+
+# Global route of the placed design, with the routing stage's layers and
+# shares, ends with no overflow
+puts "check_floorplan: global route of $placed"
+set report $out/check_congestion.rpt
+file delete $report
+set_routing_layers -signal $signal_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+set start [clock seconds]
+set status [catch {with_output_to_variable text [list global_route -verbose -congestion_report_file $report -allow_congestion]} message]
+set seconds [expr {[clock seconds] - $start}]
+set bad {}
+set overflow ?
+if {$status} {
+    lappend bad "the global route stopped: [lindex [split $message \n] 0]"
+} elseif {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $text -> max_horizontal max_vertical overflow]} {
+    lappend bad "no congestion table in the router's output"
+} else {
+    set places {}
+    if {[file exists $report]} {
+        set stream [open $report]
+        foreach line [split [read $stream] \n] {
+            regexp {violation type: (\w+) congestion} $line -> direction
+            if {[regexp {bbox = (\(.*\)) on} $line -> area]} { lappend places "[string tolower $direction] at $area" }
+        }
+        close $stream
+    }
+    if {$overflow > 0} { lappend bad "[llength $places] gcell edges over: [join [lrange $places 0 4] {, }]" }
+    if {($overflow > 0) != ([llength $places] > 0)} { lappend bad "the table gives $overflow tracks and $report [llength $places] edges" }
+}
+verdict route_overflow [expr {![llength $bad]}] \
+    "global route overflow $overflow tracks in $seconds s, see $report[expr {[llength $bad] ? ": [join $bad {; }]" : ""}]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

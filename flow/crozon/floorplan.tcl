@@ -55,8 +55,17 @@ for {set column 0} {$column < 5} {incr column} {
         place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] \
             -orientation [lindex $column_orients $column] -exact
     }
+
+    # Close the gap between the stacked macros to signal wires
+    set gap_bottom [expr {$core_top - $frame_height - $macro_stack_gap}]
+    set gap [list [format %.3f $x] [format %.3f $gap_bottom] [format %.3f [expr {$x + $frame_width}]] \
+        [format %.3f [expr {$gap_bottom + $macro_stack_gap - $stack_gap_clearance}]]]
+    foreach layer $stack_gap_layers {
+        create_obstruction -region $gap -layer $layer
+    }
     set x [expr {$x + $frame_width + [lindex $gaps $column]}]
 }
+puts "floorplan: stack gaps closed on [join $stack_gap_layers {, }]"
 set strip_top [expr {$core_top - 2 * $frame_height - $macro_stack_gap}]
 puts "floorplan: south strip [format %.2f [expr {$strip_top - $core_bottom}]] um high"
 
@@ -80,11 +89,22 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # The blockages stop short of the row ends, where the end caps stand.
 set inset [expr {$macro_halo + 0.54}]
 set channel_bottom [expr {$strip_top + $inset}]
+set stack_join [expr {$core_top - $frame_height - $macro_stack_gap / 2.0}]
 set x [expr {$core_left + $frame_width}]
-foreach width [list $channel_a $channel_b $channel_c] {
+foreach name {A B C} width [list $channel_a $channel_b $channel_c] {
     set right [expr {min($x + $width - $inset, $core_right - 0.54)}]
-    create_blockage -region [list [expr {$x + $inset}] $channel_bottom $right $core_top] \
-        -max_density [expr {round(100 * $channel_density)}]
+
+    # Split the channel into bands, lower still at the corners
+    set bands [list $channel_bottom $channel_density $core_top]
+    if {[dict exists $corner_density $name]} {
+        set corner [dict get $corner_density $name]
+        set bands [list $channel_bottom $corner [expr {$channel_bottom + $corner_height}] $channel_density \
+            [expr {$stack_join - $corner_height}] $corner [expr {$stack_join + $corner_height}] $channel_density $core_top]
+    }
+    for {set i 0} {$i + 2 < [llength $bands]} {incr i 2} {
+        lassign [lrange $bands $i [expr {$i + 2}]] bottom density top
+        create_blockage -region [list [expr {$x + $inset}] $bottom $right $top] -max_density [expr {round(100 * $density)}]
+    }
     set x [expr {$x + $width + 2 * $frame_width}]
 }
 

@@ -68,15 +68,27 @@ set macro_halo 1.08
 
 # Stacked macros stand apart by this much, because the lowest read-data pin
 # lies 0.048 um above a macro's bottom edge and would touch the obstruction
-# of the macro below. Six M4 tracks keep the pins on the track grid and are
-# too few for the global router to squeeze wires through; a gap of 2.16 um
-# drew wires in and overflowed at the macros' corners. The halos cover the
-# gap, so it holds no rows.
+# of the macro below. Six M4 tracks keep the pins on the track grid. The
+# halos cover the gap, so it holds no rows.
 set macro_stack_gap 0.288
+
+# The gap is obstructed on the layers that the macros themselves obstruct,
+# because the global router otherwise runs wires through it from channel to
+# channel and overflows where it opens onto channel B. The obstruction is
+# wide metal, so it stops this far below the upper macro, which leaves the
+# 0.072 um wide-metal spacing to the wire on its lowest read-data pin.
+set stack_gap_layers {M2 M3 M4}
+set stack_gap_clearance 0.024
 
 # Channels are held to this density in placement, so that the SRAM hold
 # repair finds room beside the pins.
 set channel_density 0.60
+
+# Channel B is held lower for this height on each side of the stack join and
+# above the south strip. The pins of its four macros meet there, and at 60%
+# the global route still ended a track over near those corners.
+set corner_density {B 0.40}
+set corner_height 10.8
 
 # Pins
 set pin_layer M3
@@ -115,6 +127,15 @@ set place_density 0.62
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry the supply alone.
 set signal_layers M2-M7
+
+# Global routing keeps these shares of each layer back for the detailed
+# router. Over the macros only M5 to M7 are free, so every horizontal wire
+# that crosses a column of macros takes M6, which keeps its whole capacity.
+# The vertical M3 and M5 keep most of theirs too, because the pins of four
+# macros meet in each channel where the macro rows join. The pin layer M2
+# gives up most. The routing stage and the floorplan check use the same
+# shares.
+set route_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
 
 # Scan
 # Chains 0 to 14 take the clk registers and chain 15 the lite_clk ones, as
