@@ -10,6 +10,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name lite_clk -period 2000 [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 60 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -22,10 +23,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # Scan shift is off in functional mode (scan_en low).
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
+# Drivers, loads and data slew
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk lite_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+set_max_transition 200 [current_design]
 
 # Budgets count from the mean clock arrival at the registers.
 set clk_outside [at_mean_arrival clk]

@@ -10,6 +10,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 60 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -19,13 +20,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-# Shift mode holds scan_en high, so every register loads from its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
-# Drivers and loads
+# Drivers, loads and data slew
 # The tester drives every input, clocks included, through the same buffer.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_max_transition 200 [current_design]
 
 # Every port has 4 ns of the 10 ns period outside the block.
 set clk_outside [at_mean_arrival clk]
@@ -46,6 +45,12 @@ set_input_delay {*}$lite_outside -min 0 $register_inputs
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] irq}]
 set_output_delay {*}$lite_outside -max 4000 $register_outputs
 set_output_delay {*}$lite_outside -min 0 $register_outputs
+
+# Scan enable
+# scan_en is left free rather than held high, so that its buffer tree to
+# every scan flop and clock gate is timed against the shift budget.
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # Scan chains
 # Chain 15 holds the lite_clk registers and chains 0 to 14 the clk registers.

@@ -165,3 +165,61 @@ the 1,276 ``lite_clk`` flops. Flops are swapped for scan flops after the floorpl
 placement. The memory BIST runs March C- with a solid and a checkerboard
 background on all twelve macros in parallel, each wrapper comparing its own
 read data.
+
+Transition limits and the scan enable tree
+------------------------------------------
+
+Both modes limit the transition time on data and on clock paths in their
+constraints. The values come from the functional period and from the ranges
+over which the cells and the SRAMs are characterized.
+
+.. table:: Inputs to the transition limits
+
+   ================================================ ============
+   quantity                                         value
+   ================================================ ============
+   ``clk`` period                                   1,000 ps
+   cell tables, input transition                    5 to 320 ps
+   cell ``max_transition``                          320 ps
+   SRAM tables, pin transition                      9 to 227 ps
+   SRAM ``default_max_transition``                  227 ps
+   clock-pin slew that sign-off allows at typical   60 ps
+   ================================================ ============
+
+A data edge is held to a fifth of the period, 200 ps. The cells' own limit
+of 320 ps would let an edge reach an SRAM pin beyond the 227 ps at which its
+tables end, so the timer would extrapolate there. 200 ps keeps every data
+pin inside the tables of the cells and of the SRAMs.
+
+A clock edge is held to 60 ps, 6% of the period and an eighth of the
+500 ps high phase. That is the slew that sign-off allows on register clock
+pins at the typical corner, but the constraints hold it at every corner and
+at every pin of the tree, so the tree must meet it at SS, where the cells
+are slowest. It lies between the 40 and 80 ps points of the registers'
+tables. Shift mode keeps both values. Its 10 ns period would allow slower
+edges, but the cells, the SRAMs and the tree are the same.
+
+The tree meets the clock limit at SS in three ways. It is built of BUFx16f
+and BUFx12f alone, because an upper net that a BUFx8 drove to 17 leaf
+buffers reached 66 ps. Tree cells stand at most 50 um apart, because a
+BUFx12f kept its loads under 46 ps at SS over 100 um of wire and reached 50
+to 60 ps over 120 um or more. The root of ``clk`` stands in the rows beside
+its pin, so that the tester's BUFx2 in shift mode drives only a short port
+net, where 74 um of it gave 80 ps. ``make clock-slew`` reads the slew at the
+clock ports and at every pin of both trees (buffers, clock gates, muxes,
+register and SRAM clock pins) at SS, TT and FF in both modes, against the
+clock-path limit of each mode's constraints. It fails on a pin over the
+limit, and on constraints that set no clock-path limit.
+
+In functional mode ``scan_en`` is held low by case analysis. In shift mode
+it is an input with 4.0 ns of the 10 ns period outside the block, counted
+from the mean clock arrival at the registers like every other port, so its
+tree to the 16,936 scan flops and the test enables of the clock gates is
+timed for setup and hold. The earliest arrival at the port is the mean
+clock arrival, which precedes the latest register clocks by the skew of the
+tree, so hold binds at the flops nearest the port. The flow therefore
+buffers the port beside its pin and puts delay cells behind that buffer
+until every end of the tree holds by 20 ps at both corners. The clock-tree
+stage removes the case analysis for its repairs and sets it again before
+its reports. The later stages time functional mode alone, where the tree is
+constant, so the tree is kept from their repairs as that stage leaves it.

@@ -36,7 +36,21 @@ puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
 
 # Build the trees of clk and lite_clk
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -distance_between_buffers $clock_buffer_distance
+
+# Move the clk root into the rows by its pin
+set loads [lmap term [[$block findNet $clock_main] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+if {[llength $loads] != 1} { error "cts: $clock_main drives [llength $loads] cells, not one root buffer" }
+set root [[lindex $loads 0] getInst]
+set pin_box [[$block findBTerm $clock_main] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$root getMaster] getWidth]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + $clock_root_rows * $row_height}]
+$root setLocation $root_x $root_y
+detailed_placement
+puts [format "cts: %s root %s moved to (%.2f, %.2f) um by its pin" $clock_main [$root getName] \
+    [expr {$root_x / double([$block getDbUnitsPerMicron])}] [expr {$root_y / double([$block getDbUnitsPerMicron])}]]
 
 # Find the registers that drive a macro's inputs
 proc macro_drivers {name} {
@@ -79,9 +93,6 @@ proc mean_latency {clock} {
 # Give the macros a tree of their own from the root
 # It starts at a buffer beside the root buffer, ahead of the register tree,
 # so that the register tree can then be delayed behind it.
-set loads [lmap term [[$block findNet $clock_main] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-if {[llength $loads] != 1} { error "cts: $clock_main drives [llength $loads] cells, not one root buffer" }
-set root [[lindex $loads 0] getInst]
 set root_net [[$root findITerm Y] getNet]
 set register_tree [lmap term [$root_net getITerms] {
     expr {[$term isInputSignal] ? "[escape [[$term getInst] getName]]/[[$term getMTerm] getName]" : [continue]}
@@ -100,7 +111,8 @@ dict for {name net} $macro_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets clock_macros -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets clock_macros -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -distance_between_buffers $clock_buffer_distance
 
 # Delay the register tree behind the macro tree
 # Buffers go in at the root of the register tree, one at a time, until every
@@ -160,13 +172,77 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold with a margin at both corners
+# Free scan_en for the repairs
+# Functional mode holds scan_en low, so its tree is constant and no repair
+# sees it. Shift mode times it as an input whose earliest arrival is the
+# mean clock arrival, so the repairs below get that arrival too, and the
+# case analysis is set again before the reports.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival $clock_main] -min 0 [get_ports scan_en]
+
+# Buffer scan_en by its pin
+# buffer_ports leaves out inputs under case analysis, so the tree that
+# placement built hangs on the port net itself.
+set scan_port_net [get_nets [get_name [get_property [get_ports scan_en] net]]]
+set pin_box [[$block findBTerm scan_en] getBBox]
+set scan_port_location [list \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([[$block getCoreArea] yMin] + $clock_root_rows * $row_height) / double([$block getDbUnitsPerMicron])}]]
+set scan_port_cell [insert_buffer -net $scan_port_net -buffer_cell $scan_port_buffer -location $scan_port_location \
+    -buffer_name scan_en_port -net_name scan_en_port]
+detailed_placement
+
+# Repair slew and load, the scan_en tree included
+estimate_parasitics -placement
 repair_design
+
+# Find the worst hold of the scan_en paths at either corner
+proc scan_enable_hold {} {
+    set slacks [lmap path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+        get_property $path slack
+    }]
+    if {![llength $slacks]} { error "cts: no timed path from scan_en" }
+    tcl::mathfunc::min {*}$slacks
+}
+
+# Delay the scan_en tree behind its port buffer until every end holds
+set scan_tree_net [get_property [get_pins -of_objects $scan_port_cell -filter "direction == output"] net]
+set scan_cells [list $scan_port_cell]
+for {set count 0} {[set slack [scan_enable_hold]] < $scan_hold_margin} {incr count} {
+    if {$count >= $scan_delay_most} { error "cts: scan_en holds by only $slack ps after $count delay cells" }
+    lappend scan_cells [insert_buffer -net $scan_tree_net -buffer_cell $scan_delay_cell \
+        -buffer_name scan_en_delay_$count -net_name scan_en_delay_$count]
+    estimate_parasitics -placement
+}
+set_dont_touch $scan_cells
+puts [format "cts: scan_en delayed by %d cells, hold %.1f ps at its worst end" $count $slack]
+
+# Repair setup, then hold with a margin at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
+puts [format "cts: scan_en holds by %.1f ps after repair" [scan_enable_hold]]
+
+# Keep the scan_en tree as it stands
+# Later stages time functional mode alone, where the tree is constant, and
+# their repairs would buffer it for load without seeing its slew.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set_dont_touch [get_nets [escape [$net getName]]]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+        set_dont_touch [get_cells [escape [$inst getName]]]
+        incr kept
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+}
+puts "cts: scan_en tree of $kept buffers kept"
+set_case_analysis 0 [get_ports scan_en]
 
 # Report the tree and the timing at both corners
 estimate_parasitics -placement

@@ -86,16 +86,19 @@ utilization:
 
 # Clock trees, one measurement for each mode and corner
 # A measurement that cannot run writes its reason, which the judging
-# scripts report.
+# scripts report. CLOCK_SDC can name a folder that holds other copies of
+# the modes' constraints, such as one with too low a slew limit, which must
+# fail.
 CLOCK_DB ?= $(CHECK_DB)
+CLOCK_SDC ?= constraints
 CLOCK_CORNERS := SS TT FF
 clock_results = $(foreach mode,$(1),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).txt))
 
 $(CHECKS)/clocks/database: FORCE
 	$(call database_record,$(CLOCK_DB))
 
-$(CHECKS)/clocks/%.txt: $(CHECKS)/clocks/database scripts/clock_tree.tcl scripts/check_common.tcl constraints/func.sdc constraints/shift.sdc
-	-env DB=$(CLOCK_DB) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+$(CHECKS)/clocks/%.txt: $(CHECKS)/clocks/database scripts/clock_tree.tcl scripts/check_common.tcl $(CLOCK_SDC)/func.sdc $(CLOCK_SDC)/shift.sdc
+	-env DB=$(CLOCK_DB) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=$(CLOCK_SDC)/$(word 1,$(subst _, ,$*)).sdc \
 		RESULT=$@ $(PNR) scripts/clock_tree.tcl > $(CHECKS)/clocks/$*.log 2>&1
 	@grep "^clock_tree:" $(CHECKS)/clocks/$*.log || true
 

@@ -2,8 +2,18 @@
 
 # Tree cells
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# Only the two strongest buffers are offered. The first tree built to the
+# 60 ps limit broke it at SS on one upper net, where a BUFx8 drove 17 leaf
+# buffers and its own output already reached 63 ps.
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+
+# Tree cells stand at most this far apart (um). Each net of the tree then
+# carries at most about 100 um of wire, over which a BUFx12f kept its loads
+# under 46 ps at SS in the extracted layout of run 5, against the 60 ps
+# clock-path limit of the constraints. Nets with 120 um or more reached
+# 50 to 60 ps there.
+set clock_buffer_distance 50
 
 # Delay buffers
 # Buffers of about this delay (ps) at SS go in one at a time at the root of
@@ -16,6 +26,13 @@ set clock_delay_most 32
 # lite_clk is delayed at its root to the mean arrival of clk at SS.
 set clock_main clk
 set clock_padded {lite_clk}
+
+# Root beside the clk pin
+# In shift mode the tester drives clk through a BUFx2, which gave 80 ps at
+# SS over 74 um of port net to a root placed in the middle of its tree. The
+# root is moved into the first rows by the pin, so that the strong root
+# buffer drives the long wire instead.
+set clock_root_rows 2
 
 # Clock wires
 # The platform estimates clock wires at about 51 ohm/um, while M5 has 19, so
@@ -43,3 +60,12 @@ set macro_lead_fast 45
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 0
 set hold_margin 5
+
+# Scan enable tree
+# The port gets its own buffer by the pin, and delay cells behind it until
+# every scan flop and clock gate holds by this much (ps) at both corners in
+# shift mode, up to this many cells. The margin covers what routing adds.
+set scan_port_buffer BUFx4f_ASAP7_75t_L
+set scan_delay_cell HB4xp67_ASAP7_75t_L
+set scan_hold_margin 20
+set scan_delay_most 8
