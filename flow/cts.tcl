@@ -116,7 +116,22 @@ clock_tree_synthesis -clk_nets clock_macros -root_buf $clock_root_buffer -buf_li
 
 # Delay the register tree behind the macro tree
 # Buffers go in at the root of the register tree, one at a time, until every
-# macro clock leads its input registers by the margins at both corners.
+# macro clock leads its input registers by the margins at both corners. The
+# root stands by the pin, far from the upper buffers of the register tree,
+# so each delay buffer is placed a buffer distance further along the line
+# from the root to their centre. Left where the tool puts it, the first one
+# stood 135 um from the root, and its input edge missed the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
+set centre_x 0.0
+set centre_y 0.0
+foreach term [$root_net getITerms] {
+    if {![$term isInputSignal] || [$term getInst] eq $buffer} continue
+    lassign [[$term getInst] getLocation] x y
+    set centre_x [expr {$centre_x + $x / double([llength $register_tree])}]
+    set centre_y [expr {$centre_y + $y / double([llength $register_tree])}]
+}
+lassign [$root getLocation] chain_x chain_y
+set step [expr {$clock_buffer_distance * $dbu}]
 estimate_parasitics -placement
 for {set count 0} {1} {incr count} {
     set leads [macro_leads]
@@ -124,7 +139,14 @@ for {set count 0} {1} {incr count} {
     set fast [tcl::mathfunc::min {*}[lmap {name lead} $leads { lindex $lead 1 }]]
     if {$slow >= $macro_lead_slow && $fast >= $macro_lead_fast} break
     if {$count >= $clock_delay_most} { error "cts: the macros lead by only $slow ps slow, $fast ps fast" }
+    set left [expr {hypot($centre_x - $chain_x, $centre_y - $chain_y)}]
+    if {$left > 0} {
+        set fraction [expr {min(1.0, $step / $left)}]
+        set chain_x [expr {$chain_x + $fraction * ($centre_x - $chain_x)}]
+        set chain_y [expr {$chain_y + $fraction * ($centre_y - $chain_y)}]
+    }
     set_dont_touch [insert_buffer -load_pins [get_pins $register_tree] -buffer_cell $clock_delay_buffer \
+        -location [list [expr {$chain_x / $dbu}] [expr {$chain_y / $dbu}]] \
         -buffer_name clock_register_delay_$count -net_name clock_register_delay_$count]
     estimate_parasitics -placement
 }

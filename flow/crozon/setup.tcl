@@ -131,11 +131,12 @@ set signal_layers M2-M7
 # Global routing keeps these shares of each layer back for the detailed
 # router. Over the macros only M5 to M7 are free, so every horizontal wire
 # that crosses a column of macros takes M6, which keeps its whole capacity.
-# The vertical M3 and M5 keep most of theirs too, because the pins of four
-# macros meet in each channel where the macro rows join. The pin layer M2
-# gives up most. The routing stage and the floorplan check use the same
-# shares.
-set route_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
+# With the transition limits and the clock tree built to them, a tenth or
+# more held back left one track over at a few gcells of channel B in three
+# placements out of three, while the detailed router ended every layout with
+# no violation and three quarters of the tracks free. The pin layer M2 gives
+# up most. The routing stage and the floorplan check use the same shares.
+set route_adjustments {M2 0.15 M3 0.05 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
 
 # Scan
 # Chains 0 to 14 take the clk registers and chain 15 the lite_clk ones, as
