@@ -94,11 +94,21 @@ include scripts/bist.mk
 include scripts/docs.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
-# command, then the project's own checks, all run even when one fails
+# command, the project's own checks, the hand-off views and their read-back,
+# and the generated pages, all run even when one fails. SIGNOFF_ARGS can add
+# options such as --record, and RUN_RECORD names the run record that the
+# IR page's figures belong to.
+SIGNOFF_ARGS ?=
+RUN_RECORD ?= r12_release
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) docs || status=1; \
+	$(MAKE) ir-page IR_RUN=$(RUN_RECORD) || status=1; \
+	$(MAKE) picture || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
 	exit $$status
 
 ci:

@@ -18,7 +18,7 @@ GATE_MODEL := tb/models/ICGx2_ASAP7_75t_L.sv
 CELL_MODELS := $(CHECKS)/sim/cells.v
 
 # Run every check, even after one fails
-OWN_CHECKS := xcheck scan-shift slvt-share utilization clock-slew skew-latency ir-125
+OWN_CHECKS := xcheck scan-shift slvt-share utilization clock-slew skew-latency ir-125 bist-netlist
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
