@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. The table keeps every
 fault that a case showed, the fix that the specification now carries, and
-the test or run that covers it. Rows 1 to 13 come from the two reviews, and
-row 14 was found while the specification was written. Bench runs are named
+the test or run that covers it. Rows 1 to 13 come from the two reviews,
+row 14 was found while the specification was written, and rows 15 to 21 come
+from a review of the first whole sign-off (run 5) and what it was built
+from. Bench runs are named
 by their ``+test`` argument in ``tb/crozon_tb.sv``.
 
 .. list-table:: Findings
@@ -87,3 +89,38 @@ by their ``+test`` argument in ``tb/crozon_tb.sv``.
      - medium
      - Every entry starts on a word boundary, and a pilot block's last word carries four pad positions that are skipped on output.
      - bench ``workload``
+   * - 15
+     - The GDS drew each SRAM from its LEF view, whose signal pins stand 24 nm from the M4 supply bars in line with them (131 pairs in a 256x256 macro), so DRC read 570 M4.S.2 markers at the macro pin rows in run 5.
+     - high
+     - The GDS holds each SRAM as its outline alone, to be replaced by the memory's layout at chip assembly, and sign-off takes the macros as black boxes from their LEF pins.
+     - sign-off ``drc`` and ``lvs`` (:doc:`../runs/r11_drc_macro_pins`)
+   * - 16
+     - Global routing ended one or two tracks over at channel B's corners, because wires ran through the open gaps between stacked macros, and the flow left them to the detailed router.
+     - medium
+     - The stack gaps are obstructed on M2 to M4, channel B is held to 40% at its corners, and routing stops on any overflow.
+     - floorplan and scan check in CI (``route_overflow``, ``stack_gaps``), :doc:`../runs/r07_congestion`
+   * - 17
+     - Neither mode limited transitions, so the clock-slew check could only judge the typical corner against the sign-off's own limit, and the tree reached 60.4 ps at SS (79.7 ps in shift).
+     - medium
+     - Both modes limit data to 200 ps and clock paths to 60 ps (:doc:`plan`, Transition limits and the scan enable tree), and the tree is built to meet the clock limit at SS.
+     - ``make clock-slew`` at SS, TT and FF in both modes, sign-off ``electrical``, :doc:`../runs/r06_clock_tree`
+   * - 18
+     - Shift mode held ``scan_en`` by case analysis, so its tree to about 17,000 scan flops was never timed, and one scan flop on the port net itself would have missed hold by 50.6 ps.
+     - medium
+     - ``scan_en`` is an input under the 4.0 ns shift budget, buffered at its pin and hold-repaired to 20 ps.
+     - sign-off ``slack`` in shift mode, :doc:`../runs/r06_clock_tree`
+   * - 19
+     - ``output_stream`` indexed its 15-entry store with a 4-bit pointer, an x read in RTL, and the equivalence job relaxed its proof to match.
+     - medium
+     - The head entry is selected by comparison, and the equivalence job fails when the reference holds such an x.
+     - ``make equiv`` in CI, bench (every run)
+   * - 20
+     - The bench had no faulty memory, so a mutant of a wrapper's BIST compare survived.
+     - medium
+     - The SRAM models take a stuck-at or coupling fault, selected by plusargs or from the bench.
+     - bench ``bist_faults``, mutants, ``make bist-netlist`` on the final netlist
+   * - 21
+     - The project's IR check read 1.14% at 1.25 times peak while the sign-off read 1.31% at peak, although static drop scales with current.
+     - low
+     - The sign-off adds the stated macro powers to what the SRAM views give, where the check replaces them as the specification states, so the two count 34 mW apart. The check's figure stands, and the difference is stated with both figures.
+     - ``make ir-125``, :doc:`ir_analysis`, :doc:`../runs/r09_ir`

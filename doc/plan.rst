@@ -118,9 +118,13 @@ that their M4 pins stay on a vertical edge. Column m holds macro m of both
 buffers, buffer 0 below buffer 1, so every pass reads all five columns.
 Columns 1 and 2, and 3 and 4, face each other across channels A and B
 (25.92 um each), column 5 faces channel C (17.35 um) at the east edge, and
-back-to-back columns abut. Stacked macros stand 2.16 um apart, because the
-lowest read-data pin lies 0.048 um above a macro's bottom edge and would
-touch the obstruction of the macro below.
+back-to-back columns abut. Stacked macros stand 0.288 um apart (six M4
+tracks), because the lowest read-data pin lies 0.048 um above a macro's
+bottom edge and would touch the obstruction of the macro below. The gap is
+obstructed on M2 to M4 like the macros themselves, up to 0.024 um below the
+upper macro, since the global router otherwise runs wires through it from
+one channel to the next and overflows where it opens onto channel B
+(:doc:`../runs/r07_congestion`).
 
 The south strip, 65.28 um high, holds the input, frame writer, output stream
 and registers near their pins, and the two 128x64 macros back to back at
@@ -128,7 +132,8 @@ its centre with their pins facing the phase detector (west) and the track
 estimator (east). Each channel holds its macros' read registers and
 multiplexer, a write-data register stage and lane logic, and is held to 60%
 density in placement so that hold repair in front of the macro pins finds
-room.
+room. Channel B is held to 40% for 10.8 um on each side of the stack join
+and above the south strip, where the pins of its four macros meet.
 
 Every signal pin is on the south edge, on M3 at a 0.468 um pitch. From west
 to east: the input stream, then ``rst_n`` beside ``s_axis_tready``; the

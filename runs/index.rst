@@ -57,6 +57,56 @@ otherwise, and hold is the worst of SS and FF.
      - 1 (left to detailed routing)
      - 570 (M4.S.2, at SRAM pins)
      - die 57,485 um2, cells 15,572 um2
+   * - :doc:`r06_clock_tree`
+     - GDS, sign-off slack, electrical and clocks
+     - +35.1
+     - 0
+     - +6.6 (FF)
+     - 0
+     - not run
+     - 114,272 cells after the tree
+   * - :doc:`r07_congestion`
+     - GDS, sign-off slack and routing
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 0
+     - not run
+     - 219,484 instances with fill
+   * - :doc:`r08_views`
+     - hand-off views of the run-5 layout, read back
+     - +7.3 (read-back timer)
+     - 0
+     - +6.8 (FF)
+     - --
+     - --
+     - as run 5
+   * - :doc:`r09_ir`
+     - IR analysis of the run-5 layout
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as run 5
+   * - :doc:`r10_bist_netlist`
+     - BIST on the run-5 netlist, 37 runs passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as run 5
+   * - :doc:`r11_drc_macro_pins`
+     - DRC and LVS of the run-5 layout
+     - --
+     - --
+     - --
+     - 1
+     - 570, then 0 (SRAMs as outlines)
+     - as run 5
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. It changed
+once since, in ``output_stream``, whose store read one entry past its end
+(:doc:`../doc/design_review`, row 19).
