@@ -1,11 +1,11 @@
 # Documentation pages from the final layout
 # Included by the Makefile after tools/tools.mk, with BLOCK and OUT set.
 
-.PHONY: docs pin-order-page bump-map-page
+.PHONY: docs pin-order-page bump-map-page unit-size-page
 
 DOCS_LOGS := $(OUT)/docs
 
-docs: pin-order-page bump-map-page
+docs: pin-order-page bump-map-page unit-size-page
 
 # Pin order, checked against the RTL, the interface page and the plan
 pin-order-page: $(OUT)/final.odb
@@ -24,3 +24,10 @@ bump-map-page: $(OUT)/final.odb
 	klayout -zz -r scripts/doc_bump_map.py -rd gds=$(OUT)/final.gds -rd top=$(BLOCK) \
 		-rd bumps=flow/$(BLOCK)/bumps.csv -rd sources=signoff/$(BLOCK).sources.toml \
 		-rd png=doc/bump_map.png -rd corner_png=doc/bump_map_corner.png -rd width=640
+
+# Cells and registers by unit, for the plan's sizing section
+unit-size-page: $(OUT)/synth.v
+	@mkdir -p $(DOCS_LOGS)
+	NETLIST=$(OUT)/synth.v PAGE=doc/unit_size.inc $(PNR) scripts/doc_unit_size.tcl > $(DOCS_LOGS)/unit_size_page.log 2>&1 \
+		|| (grep -v "^\[INFO" $(DOCS_LOGS)/unit_size_page.log | tail -20; exit 1)
+	@grep "^unit_size:" $(DOCS_LOGS)/unit_size_page.log
