@@ -99,7 +99,7 @@ include scripts/docs.mk
 # options such as --record, and RUN_RECORD names the run record that the
 # IR page's figures belong to.
 SIGNOFF_ARGS ?=
-RUN_RECORD ?= r12_release
+RUN_RECORD ?= r13_release
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
