@@ -7,8 +7,8 @@ and the LLR stage. It abuts both neighbours along its south edge and takes
 its supply from bumps on a 50 um grid over the whole block. This page gives
 what the chip must provide at the block's pins and bumps. The ports and
 registers are specified in :doc:`interface`. Figures from the layout come
-from the whole sign-off of run 5, which is not a pass: its DRC check failed
-(see Known limits).
+from the release run (:doc:`../runs/r13_release`), whose whole sign-off
+passed.
 
 Clocks
 ------
@@ -35,16 +35,17 @@ allowance. The skew that the paths between the clocks would tolerate beyond
 it has not been measured.
 
 The clock pins are timed with a BUFx4 driver (BUFx2 in shift mode), and the
-clock paths inside the block are held to a 60 ps slew. Run 5 measured the
-mean clock arrival at the registers, counted from the pins, as follows.
+clock paths inside the block are held to a 60 ps slew. The release run
+measured the mean clock arrival at the registers, counted from the pins, as
+follows.
 
-.. table:: Mean clock arrival at the registers, functional mode (run 5)
+.. table:: Mean clock arrival at the registers, functional mode (release run)
 
    ============ ======== ======== ========
    clock        SS       TT       FF
    ============ ======== ======== ========
-   ``clk``      370 ps   279 ps   227 ps
-   ``lite_clk`` 388 ps   292 ps   237 ps
+   ``clk``      384 ps   295 ps   245 ps
+   ``lite_clk`` 391 ps   294 ps   240 ps
    ============ ======== ======== ========
 
 Resets
@@ -97,8 +98,8 @@ flop can drive an input or take an output directly.
 
 ``s_axis_tready`` is gated by ``rst_n`` and the AXI4-Lite ready outputs by
 ``lite_rst_n``, so those outputs have a combinational path from the reset
-pin. Run 5 met every budget, and the clock arrival at the port registers
-was within 9.3 ps of the mean.
+pin. The release run met every budget, and the clock arrival at the port
+registers was within 10.4 ps of the mean.
 
 South edge
 ----------
@@ -122,29 +123,30 @@ under those pads and the IR analysis feeds the grid there.
 The specification allows a static drop of 3% per rail at 1.25 times
 peak-load power. The block's drop is counted from the bumps, so any drop in
 the package and bumps adds to it, and the chip may use only what the block
-leaves. The project's own IR check on run 5 found 1.14% on VDD and 1.19% on
-VSS at 1.25 times peak, so about 1.8% of the supply is left to the chip on
-each rail. These figures rest on the stated macro powers and are estimates.
+leaves. The project's own IR check on the release layout found 1.27% on VDD
+and 1.32% on VSS at 1.25 times peak (:doc:`ir_analysis`), so about 1.7% of
+the supply is left to the chip on each rail. These figures rest on the
+stated macro powers and are estimates.
 
 Power
 -----
 
 The peak load is an estimation pass while the next 256APSK frame arrives at
-500 Mbaud. The power check of run 5 found 175.1 mW over that window at the
-typical corner. The figure is an estimate, because the SRAM views carry no
+500 Mbaud. The sign-off's power check of the release run found 175.6 mW over
+that window at the typical corner. The figure is an estimate, because the SRAM views carry no
 real power: each 256x256 macro was counted at what its view gives plus the
 stated 8 mW, and each 128x64 macro plus the stated 2 mW.
 
-.. table:: Power at peak load, estimate (run 5)
+.. table:: Power at peak load, estimate (release run)
 
    ================================= ===========
    share                             power
    ================================= ===========
-   macros                            118.2 mW
-   sequential cells                  26.1 mW
-   combinational cells               20.7 mW
-   clock tree                        10.1 mW
-   total, leakage included           175.1 mW
+   macros                            118.1 mW
+   sequential cells                  25.9 mW
+   combinational cells               21.4 mW
+   clock tree                        10.2 mW
+   total, leakage included           175.6 mW
    ================================= ===========
 
 Scan
@@ -180,8 +182,8 @@ all twelve macros at once. You run it through the registers:
    frame buffers, 10 the slot sums, 11 the track).
 #. Write 1 to bit 1 of ``IRQ_STATUS`` to clear the done event.
 
-A run takes at least 5,120 ``clk`` cycles (ten March C- operations on each
-of 256 addresses, for two backgrounds). It overwrites both frame buffers.
+A run takes 5,140 ``clk`` cycles from the start command to the done event,
+as the BIST run on the final netlist measured (:doc:`../runs/r10_bist_netlist`). It overwrites both frame buffers.
 A start during traffic holds the input from the next frame boundary
 (``STATUS`` bit 2), lets the buffered frames finish, runs the BIST and then
 resumes the input. A start while a run is busy is ignored, and ``rst_n``

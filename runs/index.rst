@@ -105,6 +105,22 @@ otherwise, and hold is the worst of SS and FF.
      - 1
      - 570, then 0 (SRAMs as outlines)
      - as run 5
+   * - :doc:`r12_integration`
+     - GDS, sign-off slack, electrical, drc and lvs, three builds
+     - +16.5
+     - 0
+     - +4.6 (FF)
+     - 0 (2 in the second build)
+     - 0
+     - 220,831 instances with fill
+   * - :doc:`r13_release`
+     - whole sign-off from a clean checkout, release 1.0
+     - +16.5
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - die 57,485 um2, cells 16,222 um2
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
