@@ -114,7 +114,6 @@ foreach group $order {
     incr flops $regs
     puts $stream [format "   %-22s %10s %10s" $group [format_count $count] [format_count $regs]]
 }
-puts $stream $rule
 puts $stream [format "   %-22s %10s %10s" total [format_count $counted] [format_count $flops]]
 puts $stream $rule
 close $stream
