@@ -6,6 +6,10 @@ THREADS ?= 4
 # Synthesis: $(SYNTH) OUT_FOLDER TOP SDC RTL_FILES...
 SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
+# Summary of a synthesis run: LOG REPORT. FLOW-040 is the message that
+# names a clock relaxed to reach timing.
+SYNTH_SUMMARY = grep "FLOW-040\|^cells\|^registers\|^area"
+
 # Place and route: $(PNR) SCRIPT, with OpenROAD's Tcl commands
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
