@@ -42,7 +42,7 @@ synth: $(OUT)/synth.v
 $(OUT)/synth.v: $(OUT)/synth.digest
 	@echo "synth: $(words $(RTL)) RTL files"
 	$(SYNTH) $(OUT) $(BLOCK) constraints/func.sdc $(RTL) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; exit 1)
-	@grep "FLOW-040\|^cells\|^registers\|^area" $(OUT)/synth.log $(OUT)/synth.rpt
+	@$(SYNTH_SUMMARY) $(OUT)/synth.log $(OUT)/synth.rpt
 
 # Floorplan, power grid and scan flops
 FLOORPLAN_INPUTS := $(OUT)/synth.v constraints/func.sdc flow/views.tcl flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
