@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of the placed netlist with the RTL
 # Usage: tools/equiv.sh BLOCK OUT_FOLDER RTL_FILES...
+# DB can name another database of the layout, such as a final one.
 
 set -eu
 block=$1
@@ -54,9 +55,10 @@ if [ -n "$x_places$x_reads" ]; then
 fi
 echo "equiv: no x in the reference beyond held registers and in-range selects"
 
-# The placed netlist and the synthesis stages that guide the proof
-echo "equiv: placed netlist"
-BLOCK=$block OUT=$out NETLIST=$work/in/place.v laypnr -threads "${THREADS:-4}" -no_splash -exit flow/equiv_netlist.tcl > "$work/netlist.log" 2>&1
+# The layout's netlist and the synthesis stages that guide the proof
+db=${DB:-$out/place.odb}
+echo "equiv: netlist of $db"
+DB=$db BLOCK=$block NETLIST=$work/in/place.v laypnr -threads "${THREADS:-4}" -no_splash -exit flow/equiv_netlist.tcl > "$work/netlist.log" 2>&1
 cp -r "$out/stages" "$work/in/stages"
 
 # Prove it in functional mode, scan shift held off
