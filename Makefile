@@ -72,6 +72,9 @@ include flow/backend.mk
 # Hand-off views and their read-back
 include flow/views.mk
 
+# Functional ECO on the released layout
+include eco/eco.mk
+
 # Equivalence of the placed netlist with the RTL
 equiv: place
 	$(EQUIV_PLACED) $(BLOCK) $(OUT) $(RTL)
@@ -93,21 +96,34 @@ include scripts/bist.mk
 # Bump map and pin order pages from the final layout
 include scripts/docs.mk
 
-# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
-# command, the project's own checks, the hand-off views and their read-back,
-# and the generated pages, all run even when one fails. SIGNOFF_ARGS can add
-# options such as --record, and RUN_RECORD names the run record that the
-# IR page's figures belong to.
+# Whole sign-off from a clean checkout: the released layout to GDS and the
+# functional ECO on it, the sign-off command on both, the project's own
+# checks on both layouts, the hand-off views and their read-back, and the
+# generated pages, all run even when one fails. The own checks of each layout
+# run beside the sign-off command. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS can add
+# options such as --record or --release, and RUN_RECORD names the run record
+# that the IR page's figures belong to.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
 RUN_RECORD ?= r13_release
-signoff: finish
-	@status=0; \
+ECO_CHECKS := build/checks_$(ECO)
+ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
+	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
+signoff: finish eco-finish
+	@status=0; mkdir -p build/logs; \
+	echo "make signoff: own checks of $(OUT) beside the sign-off, log build/logs/own_$(BLOCK).log"; \
+	( $(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory views-check && $(MAKE) --no-print-directory docs \
+		&& $(MAKE) --no-print-directory ir-page IR_RUN=$(RUN_RECORD) && $(MAKE) --no-print-directory picture ) \
+		> build/logs/own_$(BLOCK).log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) docs || status=1; \
-	$(MAKE) ir-page IR_RUN=$(RUN_RECORD) || status=1; \
-	$(MAKE) picture || status=1; \
+	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK).log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_$(BLOCK).log; \
+	echo "make signoff: own checks of $(ECO_OUT) beside the sign-off, log build/logs/own_$(BLOCK)_$(ECO).log"; \
+	( $(ECO_MAKE) own-checks && $(ECO_MAKE) views-check && $(MAKE) --no-print-directory eco-equiv eco-picture ) \
+		> build/logs/own_$(BLOCK)_$(ECO).log 2>&1 & own=$$!; \
+	signoff run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK)_$(ECO).log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_$(BLOCK)_$(ECO).log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
 	exit $$status
 

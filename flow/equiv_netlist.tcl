@@ -1,10 +1,10 @@
-# Placed netlist for the equivalence check
+# Layout netlist for the equivalence check
 # The scan outputs have no counterpart in the RTL, so this copy leaves them out.
 
 source flow/$::env(BLOCK)/setup.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_db $::env(OUT)/place.odb
+read_db $::env(DB)
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {

@@ -1,13 +1,15 @@
 # Hand-off views and their read-back
 # Included by the Makefile after flow/backend.mk, with BLOCK, OUT, SETUP, PNR,
-# THREADS and the digest function set.
+# THREADS and the digest function set. VIEW_OUT can name the folder of
+# another final layout, such as an ECO's.
 
 .PHONY: views views-check
 
-VIEWS := $(OUT)/views
-HANDOFF := $(OUT)/handoff
+VIEW_OUT ?= $(OUT)
+VIEWS := $(VIEW_OUT)/views
+HANDOFF := $(VIEW_OUT)/handoff
 VIEW := $(VIEWS)/$(BLOCK)
-VIEW_ENV = OUT=$(OUT) THREADS=$(THREADS)
+VIEW_ENV = OUT=$(VIEW_OUT) THREADS=$(THREADS)
 VIEW_CHECK := bash scripts/run_check.sh
 
 # The slow corner takes the maximum RC and the fast corner the minimum.
@@ -23,18 +25,18 @@ $(VIEWS):
 	mkdir -p $@
 
 # GDS, and a note of what it holds for the SRAMs
-GDS_VIEW_INPUTS := $(OUT)/final.gds flow/handoff/gds_note.tcl $(SETUP)
-$(HANDOFF)/gds.digest: $(OUT)/final.odb FORCE
+GDS_VIEW_INPUTS := $(VIEW_OUT)/final.gds flow/handoff/gds_note.tcl $(SETUP)
+$(HANDOFF)/gds.digest: $(VIEW_OUT)/final.odb FORCE
 	$(call digest,$(GDS_VIEW_INPUTS))
 
 $(VIEW).gds $(VIEW)_gds.txt &: $(HANDOFF)/gds.digest | $(VIEWS)
-	cp $(OUT)/final.gds $(VIEW).gds
+	cp $(VIEW_OUT)/final.gds $(VIEW).gds
 	tclsh flow/handoff/gds_note.tcl $(VIEW).gds $(VIEW)_gds.txt > $(HANDOFF)/gds_note.log 2>&1 || (tail -20 $(HANDOFF)/gds_note.log; exit 1)
 	@grep "^gds_note:" $(HANDOFF)/gds_note.log
 
 # LEF abstract
-LEF_VIEW_INPUTS := $(OUT)/final.odb flow/handoff/abstract.tcl flow/views.tcl $(SETUP)
-$(HANDOFF)/lef.digest: $(OUT)/final.odb FORCE
+LEF_VIEW_INPUTS := $(VIEW_OUT)/final.odb flow/handoff/abstract.tcl flow/views.tcl $(SETUP)
+$(HANDOFF)/lef.digest: $(VIEW_OUT)/final.odb FORCE
 	$(call digest,$(LEF_VIEW_INPUTS))
 
 $(VIEW).lef: $(HANDOFF)/lef.digest | $(VIEWS)
@@ -42,8 +44,8 @@ $(VIEW).lef: $(HANDOFF)/lef.digest | $(VIEWS)
 	@grep "^abstract:" $(HANDOFF)/abstract.log
 
 # Parasitics at the maximum and minimum RC corners
-SPEF_VIEW_INPUTS := $(OUT)/final.odb flow/handoff/parasitics.tcl flow/views.tcl $(SETUP)
-$(HANDOFF)/spef.digest: $(OUT)/final.odb FORCE
+SPEF_VIEW_INPUTS := $(VIEW_OUT)/final.odb flow/handoff/parasitics.tcl flow/views.tcl $(SETUP)
+$(HANDOFF)/spef.digest: $(VIEW_OUT)/final.odb FORCE
 	$(call digest,$(SPEF_VIEW_INPUTS))
 
 $(VIEW)_max.spef $(VIEW)_min.spef &: $(HANDOFF)/spef.digest | $(VIEWS)
@@ -72,9 +74,9 @@ $(HANDOFF)/func_model.sdc: $(VIEW)_func.sdc
 
 # Liberty models at the slow and fast corners, one session each
 LIB_DIGESTS := $(HANDOFF)/lib_slow.digest $(HANDOFF)/lib_fast.digest
-LIB_VIEW_INPUTS = $(OUT)/final.odb $(VIEW)_$(call rc_corner,$(1)).spef $(HANDOFF)/func_model.sdc \
+LIB_VIEW_INPUTS = $(VIEW_OUT)/final.odb $(VIEW)_$(call rc_corner,$(1)).spef $(HANDOFF)/func_model.sdc \
 	flow/handoff/timing_model.tcl flow/checks.tcl $(SETUP)
-$(LIB_DIGESTS): $(HANDOFF)/lib_%.digest: $(OUT)/final.odb $(VIEW)_max.spef $(VIEW)_min.spef $(HANDOFF)/func_model.sdc FORCE
+$(LIB_DIGESTS): $(HANDOFF)/lib_%.digest: $(VIEW_OUT)/final.odb $(VIEW)_max.spef $(VIEW)_min.spef $(HANDOFF)/func_model.sdc FORCE
 	$(call digest,$(call LIB_VIEW_INPUTS,$*))
 
 $(VIEW)_slow.lib $(VIEW)_fast.lib: $(VIEW)_%.lib: $(HANDOFF)/lib_%.digest | $(VIEWS)
@@ -83,13 +85,13 @@ $(VIEW)_slow.lib $(VIEW)_fast.lib: $(VIEW)_%.lib: $(HANDOFF)/lib_%.digest | $(VI
 	@grep "^timing_model:" $(HANDOFF)/timing_model_$*.log
 
 # Scan-inserted netlist and the scan chain table
-NETLIST_VIEW_INPUTS := $(OUT)/final.odb constraints/shift.sdc flow/handoff/netlist.tcl scripts/scan_chains.tcl \
+NETLIST_VIEW_INPUTS := $(VIEW_OUT)/final.odb constraints/shift.sdc flow/handoff/netlist.tcl scripts/scan_chains.tcl \
 	scripts/check_common.tcl flow/views.tcl $(SETUP)
-$(HANDOFF)/netlist.digest: $(OUT)/final.odb FORCE
+$(HANDOFF)/netlist.digest: $(VIEW_OUT)/final.odb FORCE
 	$(call digest,$(NETLIST_VIEW_INPUTS))
 
 $(VIEW).v $(VIEW)_scan_chains.txt &: $(HANDOFF)/netlist.digest | $(VIEWS)
-	$(VIEW_CHECK) SCAN_CHAINS $(HANDOFF)/scan_chains.log env DB=$(OUT)/final.odb CHAINS=$(HANDOFF)/chains.txt \
+	$(VIEW_CHECK) SCAN_CHAINS $(HANDOFF)/scan_chains.log env DB=$(VIEW_OUT)/final.odb CHAINS=$(HANDOFF)/chains.txt \
 		$(PNR) scripts/scan_chains.tcl
 	$(VIEW_ENV) NETLIST=$(VIEW).v SCAN_TABLE=$(VIEW)_scan_chains.txt CHAINS=$(HANDOFF)/chains.txt SHIFT_SDC=constraints/shift.sdc \
 		$(PNR) flow/handoff/netlist.tcl > $(HANDOFF)/netlist.log 2>&1 || (tail -20 $(HANDOFF)/netlist.log; exit 1)

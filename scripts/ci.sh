@@ -27,6 +27,9 @@ check() {
 # Sign-off on the sources
 check function signoff run signoff/crozon.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Sign-off of release 1.1's patched sources and bench
+check eco-function bash -c "make eco-sources && signoff run signoff/crozon_bypass.toml --only lock,design,bench --out build/signoff/ci-eco-function"
+
 # Model's own convergence check
 check model python3 model/check_convergence.py
 
