@@ -139,7 +139,8 @@ any enabled cause is pending.
    0x01C    ``SLOT_ERRORS``      RO   frames with a slot-mark error
    0x020    ``FORMAT_ERRORS``    RO   format errors
    0x024    ``TURNAROUND_MAX``   RO   longest pass turnaround in ``clk`` cycles
-   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s
+   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s,
+                                      bit 31 bypass (release 1.1)
    0x104    ``DESC0_RING0``      RW   bits 10:0 radius, 15:11 points minus 1, 31:16 offset
    ...      ...                  ...  rings 1 to 7 at 0x108 to 0x120
    0x140    ``DESC1_CONFIG``     RW   descriptor 1, laid out as descriptor 0
@@ -168,6 +169,31 @@ command, and count in the ``clk`` domain.
 
 Descriptors reset to zero. A descriptor is copied into the core when its
 frame's pass 1 starts, so writing it afterwards changes only later frames.
+
+Bits 30:21 of ``DESCn_CONFIG`` are stored and read back, and have no effect.
+
+Bypass
+~~~~~~
+
+Release 1.1 adds the bypass bit, bit 31 of ``DESCn_CONFIG`` (reset 0). It
+serves bring-up, where you run the LLR stage on a frame as it was received.
+The bit is copied into the core with the rest of the descriptor when the
+frame's pass 1 starts, so a write during a frame changes only later frames.
+
+A frame whose copy has the bit set runs its four estimation passes as
+usual. Its counters, ``STATUS``, ``TURNAROUND_MAX``, output sideband and
+timing are the same as without the bit. Pass 5 derotates every symbol by
+phase zero instead of the estimated track, exactly as pass 1 does, so each
+output component is
+
+``y' = (2047 * y + 1024) >> 11``
+
+for the stored component y (two's complement, arithmetic shift). That is
+the stored symbol scaled by 2047/2048 and rounded, not the stored symbol
+itself: a component from -1023 to 1024 comes out unchanged, while 2047
+gives 2046 and -2048 gives -2047. :doc:`algorithm` gives the rotation.
+Frames before and after a bypassed frame are corrected as usual, whatever
+their order.
 
 Resets
 ------
