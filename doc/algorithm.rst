@@ -78,7 +78,7 @@ Each symbol n of entry e (index o within the entry) is derotated by
 where P[e] (phase at the entry's centre) and S[e] (slope, signed, 2^-24 turn
 per symbol) are the track entry. Pass 1 uses P = S = 0. Passes 2 to 5 read the
 track that the previous pass completed, except that pass 5 of a frame whose
-descriptor has the bypass bit set also uses P = S = 0 (release 1.1).
+descriptor copy has the bypass bit set also uses P = S = 0 (release 1.1).
 
 Sine and cosine
 ~~~~~~~~~~~~~~~

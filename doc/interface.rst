@@ -171,6 +171,7 @@ Descriptors reset to zero. A descriptor is copied into the core when its
 frame's pass 1 starts, so writing it afterwards changes only later frames.
 
 Bits 30:21 of ``DESCn_CONFIG`` are stored and read back, and have no effect.
+Write them as zero.
 
 Bypass
 ~~~~~~
@@ -179,6 +180,8 @@ Release 1.1 adds the bypass bit, bit 31 of ``DESCn_CONFIG`` (reset 0). It
 serves bring-up, where you run the LLR stage on a frame as it was received.
 The bit is copied into the core with the rest of the descriptor when the
 frame's pass 1 starts, so a write during a frame changes only later frames.
+In release 1.0 the bit was stored and read back without effect, so
+software written for release 1.0 must write it as zero.
 
 A frame whose copy has the bit set runs its four estimation passes as
 usual. Its counters, ``STATUS``, ``TURNAROUND_MAX``, output sideband and

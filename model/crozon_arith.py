@@ -109,6 +109,11 @@ def derotate(yi, yq, phase, slope, offset):
     return rotate(yi, yq, track_theta(phase, slope, offset))
 
 
+def bypass_component(y):
+    """One output component of a bypassed frame, as the interface gives it"""
+    return (2047 * y + 1024) >> 11
+
+
 # Vectoring CORDIC
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
@@ -143,6 +148,7 @@ def clamp_points(count):
 
 
 MAX_SHIFT = 31
+BYPASS_BIT = 31
 SPACING = [0] + [round(2 * math.pi * 4096 / n) for n in range(1, MAX_POINTS + 1)]
 
 
@@ -153,7 +159,7 @@ def point_spacing(radius, count):
 class Descriptor:
     """Constellation descriptor as the core copies it"""
 
-    def __init__(self, rings, shift, radius, points, offset):
+    def __init__(self, rings, shift, radius, points, offset, bypass=False):
         self.rings = clamp_rings(rings)
         self.shift = unsigned(shift, 5)
         self.radius = [unsigned(r, 12) for r in radius] + [0] * (MAX_RINGS - len(radius))
@@ -161,13 +167,17 @@ class Descriptor:
         self.points += [1] * (MAX_RINGS - len(points))
         self.offset = [wrap16(p) for p in offset] + [0] * (MAX_RINGS - len(offset))
         self.spacing = [point_spacing(r, n) for r, n in zip(self.radius, self.points)]
+        self.bypass = bool(bypass)
 
     def __repr__(self):
-        return "Descriptor(rings=%d, shift=%d, radius=%r, points=%r, offset=%r)" % (
-            self.rings, self.shift, self.radius, self.points, self.offset)
+        return "Descriptor(rings=%d, shift=%d, radius=%r, points=%r, offset=%r, bypass=%r)" % (
+            self.rings, self.shift, self.radius, self.points, self.offset, self.bypass)
 
     def packed(self):
-        """constellation_t of rtl/crozon_pkg.sv as an integer, rings in the MSBs"""
+        """constellation_t of rtl/crozon_pkg.sv as an integer, rings in the MSBs
+
+        The bypass bit is left out, because the demapper does not use it.
+        """
         value = self.rings
         value = (value << 5) | self.shift
         for field, bits in ((self.radius, 12), (self.points, 6), (self.spacing, 12), (self.offset, 16)):
@@ -186,11 +196,12 @@ def descriptor_from_registers(config_word, ring_words):
         shift=(config_word >> 16) & 0x1F,
         radius=[w & 0x7FF for w in ring_words],
         points=[((w >> 11) & 0x1F) + 1 for w in ring_words],
-        offset=[(w >> 16) & 0xFFFF for w in ring_words])
+        offset=[(w >> 16) & 0xFFFF for w in ring_words],
+        bypass=(config_word >> BYPASS_BIT) & 1)
 
 
 def descriptor_to_registers(desc):
-    config_word = (desc.shift << 16) | desc.rings
+    config_word = (int(desc.bypass) << BYPASS_BIT) | (desc.shift << 16) | desc.rings
     ring_words = [(wrap16(desc.offset[k]) << 16) | ((desc.points[k] - 1) << 11) | (desc.radius[k] & 0x7FF)
                   for k in range(MAX_RINGS)]
     return config_word, ring_words

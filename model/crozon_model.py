@@ -188,6 +188,7 @@ class FrameResult:
         self.entries = []
         self.sums = []
         self.tracks = []
+        self.bypass = False
         self.output = []
         self.beats = []
 
@@ -242,7 +243,11 @@ def process_frame(symbols, pilots, descriptor_index, desc, refine_passes=3, pass
         result.sums.append(sums)
         result.tracks.append((phase, slope))
 
-    # pass 5
+    # pass 5, at phase zero when the copied descriptor has the bypass bit
+    result.bypass = desc.bypass
+    if desc.bypass:
+        phase = [0] * len(entries)
+        slope = [0] * len(entries)
     output = []
     for e, (kind, start, length) in enumerate(entries):
         centre = arith.ENTRY_CENTRE[kind]
@@ -338,21 +343,37 @@ def descriptors_from_writes(writes):
     return result
 
 
+def descriptors_by_frame(writes, frame_writes):
+    """Descriptor copies of each frame, from regs.hex and the writes of writes.hex
+
+    A write given with frame N lands after the copy of frame N - 1 and before
+    that of frame N, and stays for the frames after.
+    """
+    def table(number):
+        return descriptors_from_writes(writes + [(address, data) for frame, address, data in frame_writes
+                                                 if frame <= number])
+    return table
+
+
 def load_case(directory):
     beats = [InputBeat.from_hex(line) for line in read_hex_lines(directory + "/input.hex")]
     writes = [(int(line, 16) >> 32, int(line, 16) & 0xFFFFFFFF)
               for line in read_hex_lines(directory + "/regs.hex")]
     expected = [OutputBeat.from_hex(line) for line in read_hex_lines(directory + "/output.hex")]
-    return beats, writes, expected
+    frame_writes = []
+    if os.path.exists(directory + "/writes.hex"):
+        frame_writes = [(int(line, 16) >> 44, (int(line, 16) >> 32) & 0xFFF, int(line, 16) & 0xFFFFFFFF)
+                        for line in read_hex_lines(directory + "/writes.hex")]
+    return beats, writes, expected, frame_writes
 
 
 def check_case(directory, trace=False):
-    beats, writes, expected = load_case(directory)
-    stream = run_stream(beats, descriptors_from_writes(writes))
+    beats, writes, expected, frame_writes = load_case(directory)
+    stream = run_stream(beats, descriptors_by_frame(writes, frame_writes))
     print("%s: %d input beats, %d frames, %s" % (directory, len(beats), len(stream.frames), stream.counters))
     if trace:
         for number, result in enumerate(stream.results):
-            print("frame %d: %d entries" % (number, len(result.entries)))
+            print("frame %d: %d entries%s" % (number, len(result.entries), ", bypassed" if result.bypass else ""))
             for pass_number, (phase, slope) in enumerate(result.tracks, 1):
                 print("  pass %d P: %s" % (pass_number, " ".join("%04x" % p for p in phase)))
                 print("  pass %d S: %s" % (pass_number, " ".join("%d" % s for s in slope)))

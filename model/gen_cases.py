@@ -42,9 +42,10 @@ def variant_set():
                               [p + 300 for p in spec["offset"]])
     entry0 = standard_registers(turned)
 
-    # 256APSK with every ring offset zero, and the bits around the shift field set
+    # 256APSK with every ring offset zero, and the bits around the shift field
+    # set. Bit 31 stays clear, because it bypasses the frame.
     spec = channel.CONSTELLATIONS["256apsk"]
-    config = 0xFFE0FFF0 | (spec["shift"] << 16) | 8
+    config = 0x7FE0FFF0 | (spec["shift"] << 16) | 8
     rings = [(0 << 16) | (31 << 11) | r for r in spec["radius"]]
     entry1 = (config, rings)
 
@@ -109,6 +110,16 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
+def check_bypassed(stream):
+    """Hold every bypassed frame to the closed form of its output"""
+    for number, (frame, result) in enumerate(zip(stream.frames, stream.results)):
+        if not result.bypass:
+            continue
+        for (yi, yq), output in zip(frame.symbols, result.output):
+            if output != (arith.bypass_component(yi), arith.bypass_component(yq)):
+                raise SystemExit("frame %d: bypassed output %r for input %r" % (number, output, (yi, yq)))
+
+
 class Case:
     def __init__(self, name, registers):
         self.name = name
@@ -117,6 +128,11 @@ class Case:
         self.beats = []
         self.notes = []
         self.labels = []
+        self.changes = []
+
+    def write_register(self, address, data):
+        """A register write that the next frame's descriptor copy takes"""
+        self.changes.append((len(self.beats), address, data))
 
     def junk_beats(self, count, seed):
         """Beats without frame_start, as seen between frames"""
@@ -134,14 +150,27 @@ class Case:
         self.beats.extend(beats)
         return frame
 
+    def frame_writes(self):
+        """Register writes during traffic, each with the first frame that takes it"""
+        frames = model.write_frames(self.beats, model.Counters())
+        result = []
+        for beat, address, data in self.changes:
+            number = next(n for n, frame in enumerate(frames) if frame.first_beat >= beat)
+            result.append((number, address, data))
+        return result
+
     def write(self, directory):
         os.makedirs(directory, exist_ok=True)
-        stream = model.run_stream(self.beats, self.descriptors)
+        initial = register_set(self.registers)
+        frame_writes = self.frame_writes()
+        stream = model.run_stream(self.beats, model.descriptors_by_frame(initial, frame_writes))
+        check_bypassed(stream)
         write_hex(os.path.join(directory, "input.hex"), [beat.hex() for beat in self.beats])
         write_hex(os.path.join(directory, "output.hex"), [beat.hex() for beat in stream.beats])
-        write_hex(os.path.join(directory, "regs.hex"),
-                  ["%03x%08x" % (address, data) for config_rings in [self.registers]
-                   for address, data in register_set(config_rings)])
+        write_hex(os.path.join(directory, "regs.hex"), ["%03x%08x" % (address, data) for address, data in initial])
+        if frame_writes:
+            write_hex(os.path.join(directory, "writes.hex"),
+                      ["%02x%03x%08x" % (frame, address, data) for frame, address, data in frame_writes])
 
         # frame table
         lines = ["# made by model/gen_cases.py (python3 model/gen_cases.py %s); line numbers count the "
@@ -317,6 +346,59 @@ def case_descriptors():
     return case
 
 
+def bypass_set():
+    """The standard set with descriptors 1 and 2 bypassed
+
+    Descriptor 2 also has bits 30:21 set, which must change nothing.
+    """
+    entries = standard_set()
+    config, rings = entries[1]
+    entries[1] = (config | 1 << arith.BYPASS_BIT, rings)
+    config, rings = entries[2]
+    entries[2] = (config | 0xFFE00000, rings)
+    return entries
+
+
+def case_bypass():
+    case = Case("bypass", bypass_set())
+    frames = [
+        ("64apsk", True, 0, 20.0, 50.0, 3000.0, 1.0, "corrected_first"),
+        ("256apsk", True, 1, 24.0, -120.0, -4000.0, 1.0, "bypassed_after_corrected"),
+        ("256apsk", False, 1, 24.0, 100.0, 600.0, 1.6, "bypassed_no_pilots_saturated"),
+        ("256apsk", True, 3, 26.0, 160.0, 5000.0, 1.0, "corrected_after_bypassed"),
+        ("64apsk", False, 2, 22.0, -70.0, -500.0, 1.0, "bypassed_unused_bits_set"),
+        ("64apsk", True, 0, 20.0, -150.0, -3000.0, 1.0, "corrected_after_unused_bits"),
+    ]
+    for number, (name, pilots, descriptor, es_n0, phase, frequency, gain, label) in enumerate(frames):
+        case.add_frame(FrameSpec(name, short_symbols(pilots), pilots, descriptor, 700 + number, es_n0_db=es_n0,
+                                 phase_deg=phase, frequency_hz=frequency, linewidth_hz=100.0, gain=gain),
+                       label=label)
+    return case
+
+
+def case_bypass_write():
+    case = Case("bypass_write", standard_set())
+    config, _ = case.registers[1]
+    address = arith.descriptor_address(1)
+
+    # set in pass 1 of a long frame while a short one waits, then cleared
+    case.add_frame(FrameSpec("256apsk", short_symbols(True), True, 1, 800, phase_deg=45.0, frequency_hz=4000.0,
+                             linewidth_hz=100.0), label="set_in_pass_1")
+    case.write_register(address, config | 1 << arith.BYPASS_BIT)
+    case.add_frame(FrameSpec("256apsk", channel.frame_symbols(False, 6), False, 1, 801, phase_deg=-135.0,
+                             frequency_hz=700.0), label="bypassed_after_set")
+    case.write_register(address, config)
+    case.add_frame(FrameSpec("256apsk", channel.frame_symbols(True, 6), True, 1, 802, phase_deg=80.0,
+                             frequency_hz=-2000.0), label="corrected_after_clearing")
+
+    # one short frame as copied before and after a write of the bit
+    spec = FrameSpec("256apsk", channel.frame_symbols(True, 3), True, 1, 803, phase_deg=-60.0, frequency_hz=1000.0)
+    case.add_frame(spec, label="copy_before_write")
+    case.write_register(address, config | 1 << arith.BYPASS_BIT)
+    case.add_frame(spec, label="copy_after_write")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -324,6 +406,8 @@ CASES = {
     "nopilot": case_nopilot,
     "errors": case_errors,
     "descriptors": case_descriptors,
+    "bypass": case_bypass,
+    "bypass_write": case_bypass_write,
 }
 
 
