@@ -119,13 +119,21 @@ signoff: finish eco-finish
 	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK).log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_$(BLOCK).log; \
 	echo "make signoff: own checks of $(ECO_OUT) beside the sign-off, log build/logs/own_$(BLOCK)_$(ECO).log"; \
-	( $(ECO_MAKE) own-checks && $(ECO_MAKE) views-check && $(MAKE) --no-print-directory eco-equiv eco-picture ) \
+	( $(MAKE) --no-print-directory eco-checks && $(MAKE) --no-print-directory eco-views eco-equiv eco-picture ) \
 		> build/logs/own_$(BLOCK)_$(ECO).log 2>&1 & own=$$!; \
 	signoff run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK)_$(ECO).log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_$(BLOCK)_$(ECO).log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
 	exit $$status
+
+# The project's own checks and the hand-off views on the ECO's layout
+.PHONY: eco-checks eco-views
+eco-checks: eco-finish
+	$(ECO_MAKE) own-checks
+
+eco-views: eco-finish
+	$(ECO_MAKE) views-check
 
 ci:
 	bash scripts/ci.sh
