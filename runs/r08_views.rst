@@ -153,6 +153,125 @@ netlist read-back on a SPEF cut after its first 1,000 nets
 SPEF, and the constraint copy for the models on an SDC without any
 ``set_driving_cell`` line.
 
+Hold at FF in the model's session and in the sign-off
+-----------------------------------------------------
+
+On the release layout, the session that writes the fast model reads a hold
+WNS of -0.70 ps, and the sign-off reads +4.55 ps at FF. The two figures
+belong to different paths:
+
+.. table:: Worst hold path at FF
+
+   =============== ======== ===================================== ==========================================
+   session         slack    start                                 end
+   =============== ======== ===================================== ==========================================
+   fast model      -0.70 ps ``rst_n`` (input port)                ``s_axis_tready`` (output port)
+   sign-off        +4.55 ps ``u_buffer.read_data[1909]$_DFF_P_``  ``u_buffer.read_data[1974]$_DFF_P_/SI``
+   =============== ======== ===================================== ==========================================
+
+The first is the feedthrough from ``rst_n`` to ``s_axis_tready``, which the
+sign-off reads at +37.20 ps. The second is a scan link between two frame
+buffer read registers, which the model's session reads at +5.49 ps.
+
+To find what moves them, the layout was timed at FF in one session a step,
+each step taking one more of the sign-off's settings. Steps 0 to 6 use the
+place-and-route tool's timer and step 7 uses OpenROAD's, as the sign-off
+does. Both sessions load one corner, read one extraction without
+``-corner`` (the rules hold one model), propagate the clocks, keep CRPR on
+and take the derates and uncertainties of ``func.sdc``, so none of these is
+a step.
+
+.. table:: Hold slack at FF, one setting changed a step
+
+   ==== ================================================================= ======== =========== =========
+   step setting taken from the sign-off                                   WNS (ps) feedthrough scan link
+   ==== ================================================================= ======== =========== =========
+   0    none (the model's session: its SPEF read before                   -0.70    -0.70       5.49
+        ``func_model.sdc``)
+   1    ``func.sdc`` with its ``set_driving_cell`` lines                  1.65     1.65        5.49
+   2    the SPEF read again after the SDC                                 1.65     1.65        5.49
+   3    the sign-off's libraries (RVT added, clock gate arcs without      1.65     1.65        5.49
+        their ``when``)
+   4    the sign-off's extraction (OpenRCX with its via resistances)      0.91     0.91        4.57
+   5    on-chip-variation analysis set in the session                     0.91     0.91        4.57
+   6    the DEF read in place of the database                             0.91     0.91        4.57
+   7    OpenROAD's timer, with its recovery, removal and clock gating     4.55     37.20       4.55
+        checks on
+   ==== ================================================================= ======== =========== =========
+
+Step 7 gives the sign-off's figures exactly, with the same worst path and
+the same setup WNS (113.24 ps). Step 0 in OpenROAD's timer reads 4.48 ps
+(``scan_in[15]`` to ``u_registers.descriptor_words[770]$_SDFFE_PP0P_/SI``),
+with 34.29 ps on the feedthrough and 5.47 ps on the scan link.
+
+Three settings move the figures:
+
+- The model's SDC has no driving cells, so ``rst_n`` switches with an ideal
+  edge. With the drivers, the feedthrough is 3.4 ps longer and the clock
+  port's driver widens the spread at its reference register by 1.0 ps, which
+  nets 2.35 ps. Without them, two input paths also read 4.5 ps
+  (``s_axis_tdata[61]`` and ``scan_in[15]``), and with them 7.6 ps or more.
+- The sign-off's own extraction takes 0.74 ps off the feedthrough and 0.92 ps
+  off the scan link.
+- The timer accounts for 36.3 ps on the feedthrough and 0.02 ps on the scan
+  link. Both ends of the feedthrough refer to the clock pin of one register,
+  the one nearest the mean arrival. The place-and-route tool's timer launches
+  ``rst_n`` at that pin's early arrival and checks ``s_axis_tready`` at its
+  late arrival with no reconvergence credit, so the path pays 35 ps of
+  derate on a clock path that both ends share. OpenROAD takes the early
+  arrival at both ends. The two timers pick different registers near the
+  mean, whose early arrivals differ by under 1 ps.
+
+::
+
+   step 0, place-and-route tool
+                   0.00  222.36 ^ input external delay
+          14.04    0.56  264.64 ^ s_axis_tready (out)
+          22.68    2.55  257.34 ^ g_demapper[0].u_lane.odd_distances.fraction6[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                   8.00  265.34   clock uncertainty
+                   0.00  265.34   clock reconvergence pessimism
+                          -0.70   slack (VIOLATED)
+   step 7, OpenROAD
+                   0.00  227.41 ^ input external delay
+          13.89    0.56  272.61 ^ s_axis_tready (out)
+          19.86    1.91  227.41 ^ u_estimator.angle.iteration[8].y_out[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                   8.00  235.41   clock uncertainty
+                   0.00  235.41   clock reconvergence pessimism
+                          37.20   slack (MET)
+
+For chip integration the sign-off's +4.55 ps is the hold figure of the
+block. It comes from the sign-off's extraction and timer, and the
+place-and-route tool's timer agrees with it within 0.02 ps on the same path
+once it has the same settings. The -0.70 ps is no margin inside the block.
+It is the block-level reading of the feedthrough under the port budgets, in
+which both outside registers are clocked at one reference register. That
+clock pin has one arrival, so the 35 ps between its early and late readings
+cannot occur on this path. The fast model carries the feedthrough as a
+combinational arc of about 40 ps, which the top times between its own
+registers with its own clock arrivals, so neither -0.70 nor +37.20 ps
+carries over to the chip. The model's arcs are not affected, because the
+read-back compares them with the block in the same timer. Note that the
+hand-off SPEF reads the scan link 0.9 ps better than the sign-off's
+extraction, so a flat timing that reads the block with it will show about
+5.5 ps on that path where the sign-off shows 4.6 ps.
+
+Each step was one session of the place-and-route tool (``$(PNR)``) or, in
+step 7, of ``openroad``, on ``build/crozon/final.odb`` or, from step 6, on
+``final.def``. The SPEF was the hand-off's ``crozon_min.spef`` up to step 3
+and the release sign-off run's own ``parasitics/FF.spef`` from step 4.
+Each session ran these commands, with step 5 adding
+``set_operating_conditions -analysis_type on_chip_variation`` and step 7 the
+sign-off's three analysis switches. The sessions took 4 to 6 s, and the one
+in OpenROAD two and a half minutes.
+
+::
+
+   read_liberty (FF views); read_db build/crozon/final.odb
+   read_spef $SPEF; set ::clock_tree_built 1; read_sdc $SDC; set_propagated_clock [all_clocks]
+   read_spef $SPEF                                      (from step 2)
+   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+   report_checks -path_delay min -to [get_ports s_axis_tready] -format full_clock_expanded
+
 Constraints
 -----------
 
@@ -194,6 +313,10 @@ Not checked
   input slews. The rest of their tables, the clock tree delays, the minimum
   period and the pulse widths were not compared. There is no model of the
   shift mode.
+- The hold steps above did not load both corners in one session, and did not
+  time the feedthrough at a top. The clock gating, recovery and removal
+  checks could not be set in the place-and-route tool's timer, so they
+  change with the timer in step 7. The block has no asynchronous reset.
 - The models were read by the place-and-route tool. OpenROAD's ``sta`` read
   both and linked them without an error in a single trial outside ``make``.
 - The netlist view was neither simulated nor proved equivalent here. The
