@@ -106,7 +106,7 @@ proc structure {netlist net} {
         } elseif {[string match BUF* $master] || [string match HB* $master]} {
             return [set structure_of($netlist,$net) [structure $netlist [dict get $pins A]]]
         } else {
-            set key [list [regsub {x\d+[a-z]*(p\d+)?_ASAP7_75t_\w+$} $master ""] $pin]
+            set key [list [regsub {x[0-9p]+f?_ASAP7_75t_\w+$} $master ""] $pin]
             foreach input [lsort [dict keys $pins]] {
                 if {[output_pin $master $input]} continue
                 lappend key $input [structure $netlist [dict get $pins $input]]
@@ -194,17 +194,48 @@ proc find_layout_net {net} {
     }
     set id [structure patched $net]
     if {[dict exists $released_net $id]} {
-        set old [dict get $released_net $id]
-        lassign [dict get [lindex $released 1] $old] old_name old_pin
-        set layout [$block findNet $old]
-        if {$layout ne "NULL"} {
-            set driver [$layout getFirstOutput]
-            if {$driver ne "NULL" && [[$driver getInst] getName] eq $old_name && [[$driver getMTerm] getName] eq $old_pin} {
-                return $layout
-            }
+        set layout [$block findNet [dict get $released_net $id]]
+        if {$layout ne "NULL" && [layout_structure $layout] == $id} {
+            return $layout
         }
     }
     return [copy_gate $name $pin]
+}
+
+# Give a net of the layout its structure number, as structure does
+# The layout's repair may have rewired a gate that kept its name, so a net
+# of the released netlist is reused only where the layout still builds the
+# same structure.
+proc layout_structure {net} {
+    global structure_ids layout_structure_of
+    set name [$net getName]
+    if {[info exists layout_structure_of($name)]} { return $layout_structure_of($name) }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set bterms [$net getBTerms]
+        set key [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "open $name"}]
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[cone_end $master]} {
+            set key "end [string map {\\ {}} [$inst getName]] $pin"
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+            return [set layout_structure_of($name) [layout_structure [[$inst findITerm A] getNet]]]
+        } else {
+            set key [list [regsub {x[0-9p]+f?_ASAP7_75t_\w+$} $master ""] $pin]
+            foreach term [lsort -command compare_pins [$inst getITerms]] {
+                if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+                lappend key [[$term getMTerm] getName] [layout_structure [$term getNet]]
+            }
+        }
+    }
+    if {![info exists structure_ids($key)]} { set structure_ids($key) [array size structure_ids] }
+    set layout_structure_of($name) $structure_ids($key)
+}
+
+proc compare_pins {a b} {
+    string compare [[$a getMTerm] getName] [[$b getMTerm] getName]
 }
 
 # Take an input port's net behind its port buffer
@@ -384,36 +415,6 @@ proc join_held_net {term net} {
     $net setDoNotTouch $held
 }
 
-# Clock each new register from the nearest leaf of its own clock
-# The patched netlist names the clock net, and a register of the layout on
-# that clock gives the tree's leaf net.
-proc clock_class {name} {
-    global patched_cells
-    dict get [lindex [dict get $patched_cells $name] 1] CLK
-}
-foreach name $new_registers {
-    set inst [$block findInst $name]
-    set clock [clock_class $name]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance inf
-    dict for {other cell} $patched_cells {
-        if {$other in $new_registers || ![string match DFF* [lindex $cell 0]]} continue
-        if {[dict get [lindex $cell 1] CLK] ne $clock} continue
-        set candidate [$block findInst $other]
-        lassign [$candidate getLocation] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "functional_eco: no register of the layout shares the clock of $name" }
-    join_held_net [$inst findITerm CLK] [[$best findITerm CLK] getNet]
-    join_held_net [$inst findITerm SE] [[$best findITerm SE] getNet]
-    puts "functional_eco: $name clocked beside [$best getName]"
-}
-
 # Find the scan input or scan output that a net reaches through buffers,
 # delay cells and inverters
 proc scan_next {net} {
@@ -458,56 +459,69 @@ proc trace_chains {} {
     return $chains
 }
 
-# Trace a clock pin back through buffers and clock gates to its port
-proc clock_port {term} {
-    set net [$term getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set input [[$driver getInst] findITerm CLK]
-        if {$input eq "NULL"} { set input [[$driver getInst] findITerm A] }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
+# Tell whether a load of a scan flop's output leads to the next scan input
+proc scan_path {term} {
+    set pin [[$term getMTerm] getName]
+    if {$pin eq "SI"} { return 1 }
+    if {$pin ne "A" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$term getInst] getMaster] getName]]} { return 0 }
+    set net [[[$term getInst] findITerm Y] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [scan_path $load]} { return 1 }
     }
-    error "functional_eco: [[$term getInst] getName] has no clock port"
+    return 0
 }
 
-# Stitch each new register into the shortest chain of its clock, between
-# the chain's flop nearest to it and the next one, so that the chains stay
-# balanced. The new flop takes the scan input of the next one, behind any
-# delay cells that the path already has.
+# Clock of a register, by the net that the patched netlist gives its clock pin
+proc clock_class {name} {
+    global patched_cells
+    set name [string map {\\ {}} $name]
+    if {![dict exists $patched_cells $name]} { return "" }
+    dict get [lindex [dict get $patched_cells $name] 1] CLK
+}
+
+# Stitch each new register into a shortest chain of its clock domain, right
+# after the chain's nearest flop of the same clock, and clock it from that
+# flop's leaf. The new flop takes over the scan path that left that flop,
+# delay cells included, so both scan links keep the released skew.
 set chains [trace_chains]
 foreach name $new_registers {
     set inst [$block findInst $name]
-    set domain [clock_port [$inst findITerm CLK]]
-    set lengths [lmap chain [dict get $scan_chains $domain] { llength [dict get $chains $chain] }]
-    set shortest [tcl::mathfunc::min {*}$lengths]
+    set clock [clock_class $name]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance inf
-    foreach chain [dict get $scan_chains $domain] length $lengths {
-        if {$length != $shortest} continue
-        foreach flop [lrange [dict get $chains $chain] 0 end-1] {
-            lassign [$flop getLocation] fx fy
-            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$distance < $best_distance} {
-                set best [list $chain $flop]
-                set best_distance $distance
+    dict for {domain members} $scan_chains {
+        set lengths [lmap chain $members { llength [dict get $chains $chain] }]
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        foreach chain $members length $lengths {
+            if {$length != $shortest} continue
+            foreach flop [lrange [dict get $chains $chain] 0 end-1] {
+                if {[clock_class [$flop getName]] ne $clock} continue
+                lassign [$flop getLocation] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$distance < $best_distance} {
+                    set best [list $chain $flop]
+                    set best_distance $distance
+                }
             }
         }
     }
-    if {$best eq ""} { error "functional_eco: no chain of $domain takes $name" }
+    if {$best eq ""} { error "functional_eco: no chain takes $name" }
     lassign $best chain flop
-    set next_input [scan_next [[$flop findITerm QN] getNet]]
-    set path [$next_input getNet]
-    $next_input disconnect
-    join_held_net [$inst findITerm SI] $path
-    join_held_net $next_input [[$inst findITerm QN] getNet]
+
+    join_held_net [$inst findITerm CLK] [[$flop findITerm CLK] getNet]
+    join_held_net [$inst findITerm SE] [[$flop findITerm SE] getNet]
+    set output [[$flop findITerm QN] getNet]
+    set path [lmap term [$output getITerms] { expr {[$term isInputSignal] && [scan_path $term] ? $term : [continue]} }]
+    if {[llength $path] != 1} { error "functional_eco: [$flop getName] has [llength $path] scan paths" }
+    set term [lindex $path 0]
+    $term disconnect
+    join_held_net $term [[$inst findITerm QN] getNet]
+    join_held_net [$inst findITerm SI] $output
     dict set chains $chain [linsert [dict get $chains $chain] [expr {[lsearch [dict get $chains $chain] $flop] + 1}] $inst]
-    puts "functional_eco: $name stitched into chain $chain after [$flop getName]"
+    puts "functional_eco: $name stitched into chain $chain after [$flop getName], on its clock leaf"
 }
 foreach chain [dict keys $chains] {
     lappend chain_lengths [llength [dict get $chains $chain]]

@@ -18,30 +18,30 @@ gds = "build/crozon_bypass/final.gds"
 start = "build/crozon/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # the gates of the group bus registers' released data cones, left dead by
-    # the patch and removed (the ECO stage lists them in eco_removed.txt)
-    "_106210_", "_146554_", "_146555_", "_149650_", "_149660_", "_149661_", "_149664_", "_149665_",
-    "_149669_", "_149671_", "_154275_", "_154276_", "_154277_", "_154278_", "_154279_", "_154280_",
-    "_154281_", "_154282_", "rebuffer20563", "rebuffer23251", "rebuffer23267", "rebuffer23268", "rebuffer23271", "rebuffer23274",
-    "rebuffer23277", "rebuffer23280", "rebuffer23281", "rebuffer23282", "rebuffer24286", "rebuffer24287", "rebuffer24288", "rebuffer24289",
-    "rebuffer25961", "rebuffer25962", "rebuffer25963", "rebuffer25964", "rebuffer25965", "rebuffer25966", "rebuffer25967", "rebuffer25968",
-    "rebuffer25969", "rebuffer25970", "rebuffer25971", "rebuffer25972", "rebuffer25973", "rebuffer25974", "rebuffer25975", "rebuffer25976",
-    "rebuffer25977", "rebuffer25978", "rebuffer25979", "rebuffer25980", "rebuffer25981", "rebuffer25982", "rebuffer25983", "rebuffer25984",
-    "rebuffer25985", "rebuffer25986", "rebuffer25987", "rebuffer25988", "rebuffer25989", "rebuffer25990", "remap25224", "remap25225",
-    "remap25237", "remap25244", "remap25245", "remap25246", "remap25247", "remap25248", "remap25249", "remap25250",
-    "remap25251", "remap25252", "remap25253", "remap25254", "remap25255",
+    # the gates of the released cones that the patch replaces, left dead and
+    # removed (the ECO stage lists them in eco_removed.txt)
+    "_106210_", "_129629_", "_146554_", "_146555_", "_149650_", "_149660_", "_149661_", "_149664_",
+    "_149665_", "_149669_", "_149671_", "_154275_", "_154276_", "_154277_", "_154278_", "_154279_",
+    "_154280_", "_154281_", "_154282_", "rebuffer20563", "rebuffer23251", "rebuffer23267", "rebuffer23268", "rebuffer23271",
+    "rebuffer23274", "rebuffer23277", "rebuffer23280", "rebuffer23281", "rebuffer23282", "rebuffer24286", "rebuffer24287", "rebuffer24288",
+    "rebuffer24289", "rebuffer25961", "rebuffer25962", "rebuffer25963", "rebuffer25964", "rebuffer25965", "rebuffer25966", "rebuffer25967",
+    "rebuffer25968", "rebuffer25969", "rebuffer25970", "rebuffer25971", "rebuffer25972", "rebuffer25973", "rebuffer25974", "rebuffer25975",
+    "rebuffer25976", "rebuffer25977", "rebuffer25978", "rebuffer25979", "rebuffer25980", "rebuffer25981", "rebuffer25982", "rebuffer25983",
+    "rebuffer25984", "rebuffer25985", "rebuffer25986", "rebuffer25987", "rebuffer25988", "rebuffer25989", "rebuffer25990", "remap25224",
+    "remap25225", "remap25237", "remap25244", "remap25245", "remap25246", "remap25247", "remap25248", "remap25249",
+    "remap25250", "remap25251", "remap25252", "remap25253", "remap25254", "remap25255",
     # the frame's bypass copy and its place in the group pipeline, new sinks
     # of the clock tree
     "u_control.frame_bypass*", "u_control.stage_bypass*",
 ]
 reason = "the bypass patch removes the dead gates of the cones it replaces and adds five registers on existing clock leaves"
 
-# Size of the patch: 5 registers and 65 gates whose structure the released
-# netlist lacks, 77 dead gates, 213 nets with new pins and the router's
-# reroutes beside them; the record derives each bound
+# Size of the patch: 5 registers and 81 gates whose structure the layout
+# lacks, 78 dead gates, 245 nets with new pins and the router's reroutes
+# beside them; the record derives each bound
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 90
 
 [[goal]]
 figure = "cells_removed"
