@@ -7,8 +7,12 @@ fault that a case showed, the fix that the specification now carries, and
 the test or run that covers it. Rows 1 to 13 come from the two reviews,
 row 14 was found while the specification was written, and rows 15 to 21 come
 from a review of the first whole sign-off (run 5) and what it was built
-from. Bench runs are named
-by their ``+test`` argument in ``tb/crozon_tb.sv``.
+from. Rows 22 to 28 come from a review of release 1.1's bypass bit (its
+specification and its place in the pipeline) by a reviewer with no part in
+it, who worked each case by reading and in simulation; rows 25 to 28 are
+cases that showed no fault. Bench runs are named by their ``+test``
+argument in ``tb/crozon_tb.sv``, or in the bench as ``eco/bypass/tb.patch``
+changes it for release 1.1.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -124,3 +128,38 @@ by their ``+test`` argument in ``tb/crozon_tb.sv``.
      - low
      - The sign-off adds the stated macro powers to what the SRAM views give, where the check replaces them as the specification states, so the two count 34 mW apart. The check's figure stands, and the difference is stated with both figures.
      - ``make ir-125``, :doc:`ir_analysis`, :doc:`../runs/r09_ir`
+   * - 22
+     - The bypass bit's copy was given only as "when pass 1 starts, so a write during a frame changes only later frames". A write during a frame's input bypassed that frame, and a frame waiting behind another was copied 1,611 cycles after its last input beat, so the sentence misled and a bench could not tell a wrong copy cycle.
+     - medium
+     - The interface page gives the copy's bounds at the ports (:doc:`interface`, Bypass): a write answered before the last input beat applies, on an idle core one accepted up to two cycles after it applies and from three cycles on does not, one after the first output beat never applies, and between the bounds the whole frame takes one value.
+     - ECO bench ``bypass_write``, model (``tests/cases/bypass_write``)
+   * - 23
+     - Release 1.0's ``descriptors`` case wrote bit 31 of ``DESC1_CONFIG`` as one, where it had no effect, so on release 1.1 that frame came out bypassed and the run failed at frame 1, beat 0.
+     - high
+     - The case writes the bit as zero. The interface page asks for bits 30:21 written as zero and tells software written for release 1.0 to write bit 31 as zero.
+     - bench ``descriptors`` on both releases
+   * - 24
+     - The plan gave 1,044 flops in every ``clk`` chain, and the ECO stitches five new flops into chains 5 and 8 to 11.
+     - low
+     - The plan's Test section gives release 1.1's chain lengths.
+     - ``make eco-checks`` (scan shift through every chain), :doc:`../runs/r14_bypass_eco`
+   * - 25
+     - A write to the bit in the cycle of the copy, and from one cycle before to four after, on both phases of ``lite_clk``.
+     - none
+     - The bit is copied with the ring count and shift from the same register, so the frame takes the register's value before or after the write, wholly.
+     - ECO bench ``bypass_write``
+   * - 26
+     - A bypassed frame followed directly by a corrected one and the reverse, at full rate and with output stalls, with the next frame's copy while the last pass 5 groups are still in the group pipeline.
+     - none
+     - Each group carries the bit down the pipeline beside its pass and descriptor, and the phase loads only on an entry's first group. The next frame's first pass 1 group may carry the old bit, but pass 1 uses phase zero anyway.
+     - ECO bench ``bypass``
+   * - 27
+     - ``rst_n`` during pass 5 of a bypassed frame, with the next frame offered in the first cycle after reset, and ``lite_rst_n`` alone during passes 2 and 5.
+     - none
+     - The frame in process is discarded by ``rst_n`` as before. The frame's copy has no reset but is always loaded before any pass 5. A ``lite_rst_n`` leaves the running frame's copy as it is.
+     - ECO bench ``bypass`` (core reset in pass 5); ``lite_rst_n`` with the bit set only in the review's own simulation, not in the bench
+   * - 28
+     - The bit set on a frame without pilots, and the output value at phase zero (the +128 of the interpolation, saturation, the known-symbol flags).
+     - none
+     - Phase zero gives sine 0 and cosine 2047, so each component is (2047 y + 1024) >> 11 for all 4,096 values, and saturation never acts. The sideband is unchanged.
+     - ECO bench ``bypass`` (frames without pilots, saturated inputs), model

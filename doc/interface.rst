@@ -179,9 +179,32 @@ Bypass
 Release 1.1 adds the bypass bit, bit 31 of ``DESCn_CONFIG`` (reset 0). It
 serves bring-up, where you run the LLR stage on a frame as it was received.
 The bit is copied into the core with the rest of the descriptor when the
-frame's pass 1 starts, so a write during a frame changes only later frames.
+frame's pass 1 starts, so a write after that changes only later frames.
 In release 1.0 the bit was stored and read back without effect, so
 software written for release 1.0 must write it as zero.
+
+Pass 1 of a frame starts once the frame has been received in full and the
+frame before it, if any, has issued the last group of its pass 5. The copy
+is taken in the ``clk`` cycle after that. At the ports, a write of
+``DESCn_CONFIG`` meets a frame under that descriptor as follows.
+
+.. table:: Bypass writes around a frame's copy
+
+   ================================================ ==========================
+   write                                            applies to the frame
+   ================================================ ==========================
+   response given before the frame's last input     yes
+   beat is accepted
+   address and data accepted at most two ``clk``    yes
+   cycles after the last input beat, on an idle
+   core
+   address and data accepted three or more ``clk``  no
+   cycles after the last input beat, on an idle
+   core
+   accepted after the frame's first output beat     no
+   any other                                        either value, and the
+                                                    whole frame takes that one
+   ================================================ ==========================
 
 A frame whose copy has the bit set runs its four estimation passes as
 usual. Its counters, ``STATUS``, ``TURNAROUND_MAX``, output sideband and
@@ -248,6 +271,8 @@ Requests that meet
    descriptor write during a frame's passes   no effect on that frame
    descriptor write in the cycle of the copy  each register is copied either before or
                                               after the write
+   bypass bit written around a frame's copy   as the table under Bypass gives; a frame
+                                              is bypassed in whole or not at all
    BIST start during traffic                  the input is held from the next frame
                                               boundary, buffered frames finish pass 5,
                                               the BIST runs on all twelve macros, and

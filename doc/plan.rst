@@ -200,7 +200,8 @@ Test
 Full scan has 16 chains, each within one clock domain and balanced within
 it: chains 0 to 14 take the 15,660 ``clk`` flops (1,044 each) and chain 15
 the 1,276 ``lite_clk`` flops. Flops are swapped for scan flops after the floorplan and stitched by
-placement. The memory BIST runs March C- with a solid and a checkerboard
+placement. Release 1.1 adds five ``clk`` flops by ECO, one each in chains 5
+and 8 to 11, which then hold 1,045 flops. The memory BIST runs March C- with a solid and a checkerboard
 background on all twelve macros in parallel, each wrapper comparing its own
 read data.
 
