@@ -144,10 +144,10 @@ changes it for release 1.1.
      - The plan's Test section gives release 1.1's chain lengths.
      - ``make eco-checks`` (scan shift through every chain), :doc:`../runs/r14_bypass_eco`
    * - 25
-     - A write to the bit in the cycle of the copy, and from one cycle before to four after, on both phases of ``lite_clk``.
+     - A write to the bit in the cycle of the copy, and from one cycle before to four after it, on both phases of ``lite_clk``.
      - none
      - The bit is copied with the ring count and shift from the same register, so the frame takes the register's value before or after the write, wholly.
-     - ECO bench ``bypass_write``
+     - ECO bench ``bypass_write`` (writes accepted from one cycle before to four after the last input beat on an idle core; odd and even offsets take the two phases of ``lite_clk``)
    * - 26
      - A bypassed frame followed directly by a corrected one and the reverse, at full rate and with output stalls, with the next frame's copy while the last pass 5 groups are still in the group pipeline.
      - none
