@@ -107,7 +107,9 @@ SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 RUN_RECORD ?= r13_release
 ECO_CHECKS := build/checks_$(ECO)
-ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
+# The ECO's checks take the ECO's files through the checks' own variables.
+# RTL and OUT stay as they are, since the flow's stages are built from them.
+ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
 	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
 signoff: finish eco-finish
 	@status=0; mkdir -p build/logs; \

@@ -6,16 +6,13 @@
 
 ECO := bypass
 ECO_OUT := build/$(BLOCK)_$(ECO)
-# The released RTL, read here again because the own checks of the ECO's
-# layout are run with RTL set to the patched copies
-ECO_BASE_RTL := $(shell tclsh scripts/design_value.tcl files)
-ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(ECO_BASE_RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(RTL))
 ECO_BENCH := $(ECO_OUT)/tb/crozon_tb.sv
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_CONFIG := signoff/$(BLOCK)_$(ECO).toml
 
 # Copy the RTL and the bench, and apply the patches to the copies
-ECO_SOURCE_INPUTS := $(ECO_BASE_RTL) tb/crozon_tb.sv $(ECO_PATCHES)
+ECO_SOURCE_INPUTS := $(RTL) tb/crozon_tb.sv $(ECO_PATCHES)
 $(ECO_OUT)/sources.digest: FORCE
 	$(call digest,$(ECO_SOURCE_INPUTS))
 
@@ -23,7 +20,7 @@ eco-sources: $(ECO_OUT)/sources.done
 $(ECO_OUT)/sources.done: $(ECO_OUT)/sources.digest
 	rm -rf $(ECO_OUT)/rtl $(ECO_OUT)/tb
 	mkdir -p $(ECO_OUT)/rtl $(ECO_OUT)/tb
-	cp $(ECO_BASE_RTL) $(ECO_OUT)/rtl/
+	cp $(RTL) $(ECO_OUT)/rtl/
 	cp tb/crozon_tb.sv $(ECO_OUT)/tb/
 	for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \

@@ -45,10 +45,12 @@ $(CELL_MODELS): scripts/cell_models.tcl flow/$(BLOCK)/setup.tcl
 
 # Four-state reset check on the RTL and the netlists
 # XCHECK_ARGS=+skip_reset leaves the resets out and must fail.
+# XCHECK_RTL can name other RTL, such as an ECO's patched copies.
+XCHECK_RTL ?= $(RTL)
 XCHECK_NETLISTS ?= $(OUT)/synth.v $(wildcard $(OUT)/final.v)
 XCHECK_ARGS ?=
 xcheck: $(CELL_MODELS)
-	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(RTL) $(MACRO_MODELS) $(GATE_MODEL) tb/reset_xcheck_tb.sv)
+	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(XCHECK_RTL) $(MACRO_MODELS) $(GATE_MODEL) tb/reset_xcheck_tb.sv)
 	@echo "xcheck: RTL"
 	$(RUN_CHECK) XCHECK $(CHECKS)/xcheck/rtl.log $(SIM) -f $(CHECKS)/xcheck/rtl.f --top reset_xcheck_tb --seed 1 $(XCHECK_ARGS)
 	$(foreach netlist,$(XCHECK_NETLISTS),$(call xcheck_netlist,$(netlist)))
