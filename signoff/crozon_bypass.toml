@@ -37,8 +37,8 @@ except = [
 reason = "the bypass patch removes the dead gates of the cones it replaces and adds five registers on existing clock leaves"
 
 # Size of the patch: 5 registers and 81 gates whose structure the layout
-# lacks, 78 dead gates, 245 nets with new pins and the router's reroutes
-# beside them; the record derives each bound
+# lacks, 78 dead gates, and 245 nets with new pins with about as many again
+# that the router reroutes beside them; the record derives each bound
 [[goal]]
 figure = "cells_added"
 max = 90
@@ -57,7 +57,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 500
 
 # Modes
 [[mode]]
