@@ -10,6 +10,23 @@ registers are specified in :doc:`interface`. Figures from the layout come
 from the release run (:doc:`../runs/r13_release`), whose whole sign-off
 passed.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the bypass bit of the descriptors (:doc:`interface`,
+Bypass) by an ECO on release 1.0's routed layout. The outline, the pins and
+their order, the bumps, the supply grid, the placement of every cell that
+the patch did not replace and the clock tree are those of release 1.0, so a
+floorplan built for release 1.0 takes release 1.1 unchanged. The patch adds
+86 cells and removes 78 in pass control, and the sign-off's slack, power
+and IR figures are those of release 1.0 within their rounding
+(:doc:`../runs/r14_bypass_eco`). Take the release 1.1 views from
+``build/crozon_bypass/views/``, which ``make eco-views`` writes with the
+same names as release 1.0's in ``build/crozon/views/``. The netlist, SPEF,
+GDS, Liberty models and scan chain table change; the LEF abstract and the
+SDC do not. Five ``clk`` flops join the scan chains, one each in chains 5
+and 8 to 11, which then hold 1,045 flops.
+
 Clocks
 ------
 
@@ -153,7 +170,8 @@ Scan
 ----
 
 Full scan has 16 chains, each within one clock domain. Chains 0 to 14 hold
-the 15,660 ``clk`` flops, 1,044 each, and chain 15 holds the 1,276
+the 15,660 ``clk`` flops, 1,044 each (15,665 in release 1.1, with 1,045 in
+chains 5 and 8 to 11), and chain 15 holds the 1,276
 ``lite_clk`` flops, so a full load takes 1,276 shift cycles. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and the order of its flops is given
 in the scan chain table in the hand-off views.

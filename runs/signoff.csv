@@ -16,3 +16,20 @@ crozon,setup_slack_ns,0.016471
 crozon,synth_cells,93032
 crozon,timed_endpoints,90597
 crozon,wire_length_um,958533
+crozon_bypass,bench_frame_cycles,8565
+crozon_bypass,bench_input_stall_cycles,0
+crozon_bypass,bench_peak_from_ns,19123
+crozon_bypass,bench_peak_to_ns,23428
+crozon_bypass,bench_turnaround_cycles,33
+crozon_bypass,cell_area_um2,16225.4
+crozon_bypass,core_area_um2,55432
+crozon_bypass,die_area_um2,57484.9
+crozon_bypass,excepted_endpoints,0
+crozon_bypass,exceptions,1
+crozon_bypass,hold_slack_ns,0.004554
+crozon_bypass,period_ns,1
+crozon_bypass,power_mw,175.628
+crozon_bypass,setup_slack_ns,0.016552
+crozon_bypass,synth_cells,92510
+crozon_bypass,timed_endpoints,90622
+crozon_bypass,wire_length_um,960983
