@@ -121,8 +121,17 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - die 57,485 um2, cells 16,222 um2
+   * - :doc:`r14_bypass_eco`
+     - bypass ECO on the released database, whole sign-off and DRC on three draws
+     - +16.6
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 86 cells added, 78 removed, cells 16,225 um2
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
 once since, in ``output_stream``, whose store read one entry past its end
-(:doc:`../doc/design_review`, row 19).
+(:doc:`../doc/design_review`, row 19). The RTL of release 1.0 is locked,
+and release 1.1 changes it only through the patch in ``eco/bypass``.

@@ -49,3 +49,11 @@ Release 1.0's ``descriptors`` case wrote bit 31 of ``DESC1_CONFIG`` as one,
 where it had no effect. It now writes the bit as zero, so that the case
 serves both releases; release 1.0's bench still passes on release 1.0's
 RTL with it, and no input or expected output of that case changed.
+
+Five mutants of the patch were made by hand and run with
+``+test=descriptors,bypass,bypass_write`` (:doc:`../../runs/r14_bypass_eco`).
+Two are caught. Three change nothing at the ports and survive: the bit
+gating the phase in every pass (a bypassed frame's track is never output),
+and the frame's copy used at the group bus without the group pipeline or
+one stage early (every entry spans at least eight groups, so no entry's
+first group is in the pipeline when the next frame's copy is taken).
