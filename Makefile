@@ -130,12 +130,20 @@ signoff: finish eco-finish
 	exit $$status
 
 # The project's own checks and the hand-off views on the ECO's layout
-.PHONY: eco-checks eco-views
+# make views writes the ECO's views beside the released ones.
+.PHONY: eco-checks eco-views eco-view-files
 eco-checks: eco-finish
 	$(ECO_MAKE) own-checks
 
 eco-views: eco-finish
 	$(ECO_MAKE) views-check
+
+eco-view-files: eco-finish
+	$(ECO_MAKE) views
+
+ifeq ($(VIEW_OUT),$(OUT))
+views: eco-view-files
+endif
 
 ci:
 	bash scripts/ci.sh
