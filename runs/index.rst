@@ -129,6 +129,14 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - 86 cells added, 78 removed, cells 16,225 um2
+   * - :doc:`r15_release_1_1`
+     - whole sign-off of both layouts from a clean checkout, release 1.1
+     - +16.6
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - die 57,485 um2, cells 16,225 um2
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
