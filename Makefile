@@ -5,10 +5,16 @@ include tools/tools.mk
 BLOCK := crozon
 OUT := build/$(BLOCK)
 FLOW_HOME ?= /opt/orfs/flow
-export BLOCK FLOW_HOME
+
+# Settings folder of the layout
+# A derivative's folder sources the released block's files, which it names
+# in SOURCED_SETTINGS so that they count among every stage's inputs.
+SETTINGS ?= flow/$(BLOCK)
+SOURCED_SETTINGS ?=
+export BLOCK SETTINGS FLOW_HOME
 
 RTL := $(shell tclsh scripts/design_value.tcl files)
-SETUP := flow/$(BLOCK)/setup.tcl
+SETUP := $(SETTINGS)/setup.tcl $(SOURCED_SETTINGS)
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 .PHONY: all synth floorplan place equiv early check-floorplan pin-order bumps ci signoff clean
@@ -25,13 +31,16 @@ define digest
 endef
 
 # Pin order and bump map, both committed
-pin-order: flow/$(BLOCK)/pin_order.tcl
-flow/$(BLOCK)/pin_order.tcl: rtl/$(BLOCK).sv flow/pin_order.tcl
+# They belong to the block's own settings, which a derivative points at.
+PIN_ORDER := flow/$(BLOCK)/pin_order.tcl
+BUMP_TABLE := flow/$(BLOCK)/bumps.csv
+pin-order: $(PIN_ORDER)
+$(PIN_ORDER): rtl/$(BLOCK).sv flow/pin_order.tcl
 	tclsh flow/pin_order.tcl $< $@
 
-bumps: flow/$(BLOCK)/bumps.csv
-flow/$(BLOCK)/bumps.csv signoff/$(BLOCK).sources.toml &: $(SETUP) flow/bump_map.tcl
-	tclsh flow/bump_map.tcl $(BLOCK) flow/$(BLOCK)/bumps.csv signoff/$(BLOCK).sources.toml
+bumps: $(BUMP_TABLE)
+$(BUMP_TABLE) signoff/$(BLOCK).sources.toml &: $(SETUP) flow/bump_map.tcl
+	tclsh flow/bump_map.tcl $(BUMP_TABLE) signoff/$(BLOCK).sources.toml
 
 # Synthesis
 SYNTH_INPUTS := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
@@ -46,7 +55,7 @@ $(OUT)/synth.v: $(OUT)/synth.digest
 
 # Floorplan, power grid and scan flops
 FLOORPLAN_INPUTS := $(OUT)/synth.v constraints/func.sdc flow/views.tcl flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-	$(SETUP) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl flow/$(BLOCK)/bumps.csv
+	$(SETUP) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(SETTINGS)/pin_order.tcl $(SETTINGS)/bumps.csv
 $(OUT)/floorplan.digest: FORCE $(FLOORPLAN_INPUTS)
 	$(call digest,$(FLOORPLAN_INPUTS))
 
@@ -72,8 +81,13 @@ include flow/backend.mk
 # Hand-off views and their read-back
 include flow/views.mk
 
-# Functional ECO on the released layout
+# Functional ECO on the released layout, and the low-power derivative
+# Both start from the released sources, so a make for another layout, such
+# as the derivative's own (OUT, RTL and SETTINGS given), leaves them out.
+ifeq ($(OUT),build/$(BLOCK))
 include eco/eco.mk
+include low_power/low_power.mk
+endif
 
 # Equivalence of the placed netlist with the RTL
 equiv: place
@@ -141,7 +155,7 @@ eco-views: eco-finish
 eco-view-files: eco-finish
 	$(ECO_MAKE) views
 
-ifeq ($(VIEW_OUT),$(OUT))
+ifeq ($(VIEW_OUT),build/$(BLOCK))
 views: eco-view-files
 endif
 

@@ -1,13 +1,13 @@
 # Clock tree, routing, ECO and final stages
-# Included by the Makefile after tools/tools.mk, with BLOCK, OUT, SETUP and
-# the digest function set.
+# Included by the Makefile after tools/tools.mk, with BLOCK, OUT, SETTINGS,
+# SETUP and the digest function set.
 
 .PHONY: cts route eco finish picture
 
 # The place-and-route tool's own settings, sourced by every stage below
 PNR_SETTINGS ?= tools/pnr_settings.tcl
 STAGE_ENV = OUT=$(OUT) THREADS=$(THREADS) PNR_SETTINGS=$(PNR_SETTINGS)
-BACKEND_INPUTS := constraints/func.sdc $(SETUP) flow/$(BLOCK)/clock.tcl flow/checks.tcl flow/report.tcl \
+BACKEND_INPUTS := constraints/func.sdc $(SETUP) $(SETTINGS)/clock.tcl flow/checks.tcl flow/report.tcl \
 	scripts/corner_views.tcl scripts/backend.tcl $(PNR_SETTINGS)
 
 # Clock tree, timing repair and legal placement
@@ -31,7 +31,7 @@ $(OUT)/route.odb: $(OUT)/route.digest
 	@grep "^route:\|^global_route:\|^repaired_route:" $(OUT)/route.log
 
 # Fixes on the routed layout
-ECO_INPUTS := $(OUT)/route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl $(BACKEND_INPUTS)
+ECO_INPUTS := $(OUT)/route.odb flow/eco.tcl $(SETTINGS)/eco.tcl $(BACKEND_INPUTS)
 $(OUT)/eco.digest: $(OUT)/route.odb FORCE
 	$(call digest,$(ECO_INPUTS))
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env tclsh
 # Bump map generator
-# Usage: tclsh flow/bump_map.tcl BLOCK BUMP_TABLE SOURCES_TOML
+# Usage: tclsh flow/bump_map.tcl BUMP_TABLE SOURCES_TOML, with SETTINGS naming the settings folder
 
-lassign $argv block table sources
-source flow/$block/setup.tcl
+lassign $argv table sources
+source $::env(SETTINGS)/setup.tcl
 
 # Centre the bump grid on the die
 set count [expr {int(floor(($die_size - $bump_pad) / $bump_pitch)) + 1}]

@@ -4,7 +4,7 @@ source scripts/corner_views.tcl
 source flow/checks.tcl
 source flow/report.tcl
 source scripts/backend.tcl
-source flow/$::env(BLOCK)/clock.tcl
+source $::env(SETTINGS)/clock.tcl
 set out $::env(OUT)
 
 read_db $out/place.odb
@@ -17,22 +17,85 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_layer
 set block [ord::get_db_block]
 
+# Find the clock pin of a gate that drives a macro's clock pin alone
+proc own_clock_gate {term} {
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getSigType] eq "CLOCK"} { return $input }
+    }
+    return ""
+}
+
 # Take the macro clock pins off the clock net
 # A macro behind a clock gate keeps its gated net, since a tree from the
-# root would clock it while the gate is off.
+# root would clock it while the gate is off. A macro with a gate of its own
+# beside it is clocked through that gate, whose clock pin then stands in
+# for the macro's.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set term [$inst findITerm $macro_clock_pin]
+    set gate_pin [own_clock_gate $term]
+    if {$gate_pin ne ""} {
+        dict set macro_gates [$inst getName] [$gate_pin getInst]
+        set term $gate_pin
+    }
     set net [[$term getNet] getName]
     if {$net ne $clock_main} {
         puts "cts: [$inst getName] stays on its gated clock net $net"
         continue
     }
-    dict set macro_clocks [$inst getName] $net
+    dict set macro_clocks [$inst getName] $term
     $term disconnect
 }
-puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree, [dict size $macro_gates] macros behind gates of their own"
+
+# Move far clock gates to the middle of their registers
+# Placement puts a gate by the logic of its enable, and the tree builder
+# then runs a subtree from there to its registers and delays every other
+# branch to match. Where the settings give clock_gate_reach (um), each gate
+# that stands further than that from the middle of the registers it clocks
+# is moved there.
+if {[info exists clock_gate_reach]} {
+    set reach [expr {$clock_gate_reach * [$block getDbUnitsPerMicron]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set clock_inputs 0
+        set outputs {}
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} { incr clock_inputs }
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend outputs $term }
+        }
+        if {$clock_inputs != 1 || [llength $outputs] != 1} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach term [[[lindex $outputs 0] getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            if {[[$term getMTerm] getSigType] ne "CLOCK"} { set count 0; break }
+            set box [[$term getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} continue
+        set box [$inst getBBox]
+        set shift_x [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+        set shift_y [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+        if {hypot($shift_x, $shift_y) <= $reach} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($x + $shift_x)}] [expr {round($y + $shift_y)}]
+        puts [format "cts: %s moved %.1f um to the middle of its %d registers" [$inst getName] \
+            [expr {hypot($shift_x, $shift_y) / [$block getDbUnitsPerMicron]}] $count]
+        incr moved
+    }
+    detailed_placement
+    puts "cts: $moved clock gates moved to the middle of their registers"
+}
 
 # Build the trees of clk and lite_clk
 estimate_parasitics -placement
@@ -105,8 +168,8 @@ set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_buff
 $buffer setLocation {*}[$root getLocation]
 $buffer setPlacementStatus PLACED
 set macro_drivers {}
-dict for {name net} $macro_clocks {
-    [[$block findInst $name] findITerm $macro_clock_pin] connect $macro_net
+dict for {name term} $macro_clocks {
+    $term connect $macro_net
     dict set macro_drivers $name [macro_drivers $name]
 }
 detailed_placement
@@ -181,6 +244,14 @@ while {[llength $nets]} {
         if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
         set_dont_touch [get_cells [escape [$inst getName]]]
         lappend nets [[$inst findITerm Y] getNet]
+    }
+}
+
+# Keep each macro's own gate and its wire to the macro
+dict for {name gate} $macro_gates {
+    set_dont_touch [get_cells [escape [$gate getName]]]
+    foreach term [$gate getITerms] {
+        if {[$term isOutputSignal]} { set_dont_touch [get_nets [escape [[$term getNet] getName]]] }
     }
 }
 global_connect

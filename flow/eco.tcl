@@ -4,8 +4,8 @@ source scripts/corner_views.tcl
 source flow/checks.tcl
 source flow/report.tcl
 source scripts/backend.tcl
-source flow/$::env(BLOCK)/clock.tcl
-source flow/$::env(BLOCK)/eco.tcl
+source $::env(SETTINGS)/clock.tcl
+source $::env(SETTINGS)/eco.tcl
 set out $::env(OUT)
 
 read_db $out/route.odb

@@ -1,7 +1,7 @@
 # Layout netlist for the equivalence check
 # The scan outputs have no counterpart in the RTL, so this copy leaves them out.
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $::env(DB)

@@ -18,10 +18,10 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # Macros, rows, taps and pins
-source flow/$::env(BLOCK)/floorplan.tcl
+source $::env(SETTINGS)/floorplan.tcl
 
 # Power grid
-source flow/$::env(BLOCK)/pdn.tcl
+source $::env(SETTINGS)/pdn.tcl
 
 # Scan flops
 # The scan inputs stay open until the chains are stitched after placement,

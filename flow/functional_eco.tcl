@@ -4,8 +4,8 @@ source scripts/corner_views.tcl
 source flow/checks.tcl
 source flow/report.tcl
 source scripts/backend.tcl
-source flow/$::env(BLOCK)/clock.tcl
-source flow/$::env(BLOCK)/functional_eco.tcl
+source $::env(SETTINGS)/clock.tcl
+source $::env(SETTINGS)/functional_eco.tcl
 set base $::env(BASE)
 set out $::env(OUT)
 interp recursionlimit {} 20000

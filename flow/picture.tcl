@@ -1,7 +1,7 @@
 # Layout picture
 # Usage: DEF=... PNG=... [WIDTH=pixels] $(PICTURE) flow/picture.tcl
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(DEF)

@@ -4,7 +4,7 @@ source scripts/corner_views.tcl
 source flow/checks.tcl
 source flow/report.tcl
 source scripts/backend.tcl
-source flow/$::env(BLOCK)/clock.tcl
+source $::env(SETTINGS)/clock.tcl
 set out $::env(OUT)
 
 read_db $out/cts.odb

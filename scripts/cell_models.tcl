@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Cell models for netlist simulation
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source scripts/check_common.tcl
 
 set out [lindex $argv 0]

@@ -2,8 +2,8 @@
 # Usage: OUT=build/crozon $(PNR) scripts/check_floorplan.tcl
 # PLACED and FLOORPLAN name other DEF files to check.
 
-source flow/$::env(BLOCK)/setup.tcl
-source flow/$::env(BLOCK)/pin_order.tcl
+source $::env(SETTINGS)/setup.tcl
+source $::env(SETTINGS)/pin_order.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 set out $::env(OUT)

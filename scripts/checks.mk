@@ -1,5 +1,6 @@
 # Own checks beside the sign-off
-# Included by the Makefile after tools/tools.mk, with BLOCK, OUT and RTL set.
+# Included by the Makefile after tools/tools.mk, with BLOCK, OUT, SETTINGS,
+# SETUP and RTL set.
 
 .PHONY: own-checks xcheck scan-shift slvt-share utilization clock-slew skew-latency ir-125
 
@@ -40,7 +41,7 @@ define database_record
 	@echo "$(1) $$(stat -c %y $(1) 2>/dev/null)" | cmp -s - $@ || echo "$(1) $$(stat -c %y $(1) 2>/dev/null)" > $@
 endef
 
-$(CELL_MODELS): scripts/cell_models.tcl flow/$(BLOCK)/setup.tcl
+$(CELL_MODELS): scripts/cell_models.tcl $(SETUP)
 	tclsh scripts/cell_models.tcl $@
 
 # Four-state reset check on the RTL and the netlists
@@ -114,7 +115,7 @@ skew-latency: $(call clock_results,func)
 # Peak power comes from the workload's power window, run on the netlist of
 # IR_DB, and the drop is taken at the bumps of BUMPS.
 IR_DB ?= $(CHECK_DB)
-BUMPS ?= flow/$(BLOCK)/bumps.csv
+BUMPS ?= $(SETTINGS)/bumps.csv
 POWER := $(CHECKS)/power
 
 $(POWER)/database: FORCE

@@ -1,6 +1,6 @@
 # Clock tree slews and arrivals at one corner and mode
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source scripts/check_common.tcl
 
 # Write one line of the result

@@ -1,8 +1,8 @@
 # Bump map page
 # Usage: DEF=... PAGE=... [SOURCES=...] $(PICTURE) scripts/doc_bump_map.tcl
 
-source flow/$::env(BLOCK)/setup.tcl
-set bump_table flow/$::env(BLOCK)/bumps.csv
+source $::env(SETTINGS)/setup.tcl
+set bump_table $::env(SETTINGS)/bumps.csv
 set sources [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$::env(BLOCK).sources.toml"}]
 
 set faults {}

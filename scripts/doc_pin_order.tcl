@@ -4,7 +4,7 @@
 
 lassign $argv block def page
 if {$page eq ""} { error "usage: tclsh scripts/doc_pin_order.tcl BLOCK DEF PAGE" }
-source flow/$block/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 
 set faults {}
 proc fault {message} {
@@ -93,10 +93,11 @@ dict for {name entry} $ports {
 }
 
 # Read the committed pin order
-source flow/$block/pin_order.tcl
+set pin_order $::env(SETTINGS)/pin_order.tcl
+source $pin_order
 set order {}
 foreach {group names} $pin_groups { lappend order {*}$names }
-puts "pin_order_page: [llength $order] pins in [dict size $pin_groups] groups in flow/$block/pin_order.tcl"
+puts "pin_order_page: [llength $order] pins in [dict size $pin_groups] groups in $pin_order"
 
 # Read the die and the PINS section of the DEF
 set file [open $def]
@@ -261,7 +262,7 @@ if {[llength $faults]} {
     puts "pin_order_page: FAIL [llength $faults] faults; $page is left as it was"
     exit 1
 }
-puts "pin_order_page: [llength $west_to_east] pins agree with $rtl, $interface, flow/$block/pin_order.tcl and the plan's order"
+puts "pin_order_page: [llength $west_to_east] pins agree with $rtl, $interface, $pin_order and the plan's order"
 
 # Write a table of pins
 proc pin_table {title names} {

@@ -1,5 +1,5 @@
 # Documentation pages from the final layout
-# Included by the Makefile after tools/tools.mk, with BLOCK and OUT set.
+# Included by the Makefile after tools/tools.mk, with BLOCK, OUT and SETTINGS set.
 
 .PHONY: docs pin-order-page bump-map-page unit-size-page
 
@@ -22,7 +22,7 @@ bump-map-page: $(OUT)/final.odb
 		|| (grep -v "^\[INFO" $(DOCS_LOGS)/bump_map_page.log | tail -20; exit 1)
 	@grep "^bump_map_page:" $(DOCS_LOGS)/bump_map_page.log
 	klayout -zz -r scripts/doc_bump_map.py -rd gds=$(OUT)/final.gds -rd top=$(BLOCK) \
-		-rd bumps=flow/$(BLOCK)/bumps.csv -rd sources=signoff/$(BLOCK).sources.toml \
+		-rd bumps=$(SETTINGS)/bumps.csv -rd sources=signoff/$(BLOCK).sources.toml \
 		-rd png=doc/bump_map.png -rd corner_png=doc/bump_map_corner.png -rd width=640
 
 # Cells and registers by unit, for the plan's sizing section

@@ -1,6 +1,6 @@
 # Static IR drop at 1.25 times peak power
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source scripts/check_common.tcl
 
 # Name the unit that an instance's power belongs to
@@ -36,7 +36,7 @@ proc unit_of {inst} {
 run_check IR_125 {
     set db [input_file DB]
     set vcd [input_file VCD]
-    set bumps [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "flow/$::env(BLOCK)/bumps.csv"}]
+    set bumps [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "$::env(SETTINGS)/bumps.csv"}]
     set limits_file signoff/$::env(BLOCK).limits.toml
     set folder $::env(OUT)
     file mkdir $folder

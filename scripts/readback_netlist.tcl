@@ -1,6 +1,6 @@
 # Read-back of the netlist with its parasitics and constraints
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source flow/checks.tcl
 source scripts/check_common.tcl
 source scripts/readback_common.tcl

@@ -1,6 +1,6 @@
 # Port timing of the block from its netlist view
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source flow/checks.tcl
 source scripts/check_common.tcl
 source scripts/readback_common.tcl

@@ -3,7 +3,7 @@
 
 lassign $argv gds note
 if {$note eq ""} { error "usage: gds_note.tcl GDS NOTE" }
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 set macros [lmap lef $macro_lefs { file rootname [file tail $lef] }]
 
 # Record types of the stream format

@@ -1,6 +1,6 @@
 # Liberty view at one corner
 
-source flow/$::env(BLOCK)/setup.tcl
+source $::env(SETTINGS)/setup.tcl
 source flow/checks.tcl
 set corner $::env(CORNER)
 set model $::env(LIBERTY)

@@ -1,0 +1,3 @@
+# Crozon-CPR low-power derivative ECO fixes
+
+source flow/crozon/eco.tcl

@@ -1,0 +1,3 @@
+# Crozon-CPR low-power derivative power grid
+
+source flow/crozon/pdn.tcl

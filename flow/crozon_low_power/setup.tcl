@@ -1,0 +1,9 @@
+# Crozon-CPR low-power derivative flow settings
+
+source flow/crozon/setup.tcl
+
+# Channel B corners
+# At 40% the global route of the placed layout still ended a track over at
+# the foot of column 4, where the read-data nets of macros 2 and 3 meet the
+# read multiplexer.
+set corner_density {B 0.35}
