@@ -23,11 +23,13 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 all: place
 
 # Stages are redone when the content of their inputs changes. Each stage's
-# digest file is rewritten only when the digest differs.
+# digest file is rewritten only when the digest differs. The new digest is
+# written to a file named after its shell, since make signoff runs makes
+# side by side that may check the same stage.
 define digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@sha256sum $(1) > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Pin order and bump map, both committed
@@ -110,41 +112,72 @@ include scripts/bist.mk
 # Bump map and pin order pages from the final layout
 include scripts/docs.mk
 
-# Whole sign-off from a clean checkout: the released layout to GDS and the
-# functional ECO on it, the sign-off command on both, the project's own
-# checks on both layouts, the hand-off views and their read-back, and the
-# generated pages, all run even when one fails. The own checks of each layout
-# run beside the sign-off command. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS can add
-# options such as --record or --release, and RUN_RECORD names the run record
-# that the IR page's figures belong to.
+# Whole sign-off from a clean checkout: the released layout to GDS, the
+# functional ECO on it and the low-power derivative from synthesis, then the
+# sign-off command on the three layouts side by side, each with the
+# project's own checks, the hand-off views and their read-back beside it,
+# all run even when one fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and
+# LP_SIGNOFF_ARGS can add options such as --record or --release, and
+# RUN_RECORD names the run record that the IR page's figures belong to.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
+LP_SIGNOFF_ARGS ?=
 RUN_RECORD ?= r13_release
 ECO_CHECKS := build/checks_$(ECO)
 # The ECO's checks take the ECO's files through the checks' own variables.
 # RTL and OUT stay as they are, since the flow's stages are built from them.
 ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
 	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
-signoff: finish eco-finish
+SIGNOFF_PARTS := released bypass low_power
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+signoff: finish eco-finish lp-finish
 	@status=0; mkdir -p build/logs; \
-	echo "make signoff: own checks of $(OUT) beside the sign-off, log build/logs/own_$(BLOCK).log"; \
-	( $(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory views-check && $(MAKE) --no-print-directory docs \
-		&& $(MAKE) --no-print-directory ir-page IR_RUN=$(RUN_RECORD) && $(MAKE) --no-print-directory picture ) \
-		> build/logs/own_$(BLOCK).log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK).log failed"; }; \
-	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_$(BLOCK).log; \
-	echo "make signoff: own checks of $(ECO_OUT) beside the sign-off, log build/logs/own_$(BLOCK)_$(ECO).log"; \
-	( $(MAKE) --no-print-directory eco-checks && $(MAKE) --no-print-directory eco-views eco-equiv eco-picture ) \
-		> build/logs/own_$(BLOCK)_$(ECO).log 2>&1 & own=$$!; \
-	signoff run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) || status=1; \
-	wait $$own || { status=1; echo "make signoff: a step of build/logs/own_$(BLOCK)_$(ECO).log failed"; }; \
-	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_$(BLOCK)_$(ECO).log; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "make signoff: $$part, log build/logs/signoff_$$part.log"; \
+		$(MAKE) --no-print-directory signoff-$$part > build/logs/signoff_$$part.log 2>&1 & \
+		echo $$! > build/logs/signoff_$$part.pid; \
+	done; \
+	for part in $(SIGNOFF_PARTS); do \
+		wait $$(cat build/logs/signoff_$$part.pid) || { status=1; echo "make signoff: a step of $$part failed"; }; \
+		grep "^SIGNOFF \|OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP \|^make signoff-" build/logs/signoff_$$part.log; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
 	exit $$status
 
+# Each layout's sign-off, with its own checks beside it
+# The released layout's views are written alone here, since the other two
+# parts write their own at the same time.
+signoff-released:
+	@status=0; \
+	( $(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory views-check VIEWS_ALONE=1 \
+		&& $(MAKE) --no-print-directory docs && $(MAKE) --no-print-directory ir-page IR_RUN=$(RUN_RECORD) \
+		&& $(MAKE) --no-print-directory picture ) > build/logs/own_released.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-released: a step of build/logs/own_released.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_released.log; \
+	exit $$status
+
+signoff-bypass:
+	@status=0; \
+	( $(MAKE) --no-print-directory eco-checks && $(MAKE) --no-print-directory eco-views eco-equiv eco-picture ) \
+		> build/logs/own_bypass.log 2>&1 & own=$$!; \
+	signoff run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-bypass: a step of build/logs/own_bypass.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_bypass.log; \
+	exit $$status
+
+signoff-low_power:
+	@status=0; \
+	( $(MAKE) --no-print-directory lp-checks && $(MAKE) --no-print-directory lp-views lp-equiv lp-picture lp-lockstep ) \
+		> build/logs/own_low_power.log 2>&1 & own=$$!; \
+	signoff run $(LP_CONFIG) -j 4 $(LP_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-low_power: a step of build/logs/own_low_power.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP " build/logs/own_low_power.log; \
+	exit $$status
+
 # The project's own checks and the hand-off views on the ECO's layout
-# make views writes the ECO's views beside the released ones.
+# make views writes the ECO's and the derivative's views beside the
+# released ones.
 .PHONY: eco-checks eco-views eco-view-files
 eco-checks: eco-finish
 	$(ECO_MAKE) own-checks
@@ -156,7 +189,9 @@ eco-view-files: eco-finish
 	$(ECO_MAKE) views
 
 ifeq ($(VIEW_OUT),build/$(BLOCK))
-views: eco-view-files
+ifndef VIEWS_ALONE
+views: eco-view-files lp-view-files
+endif
 endif
 
 ci:

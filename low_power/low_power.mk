@@ -8,12 +8,13 @@ LP_OUT := build/$(BLOCK)_low_power
 LP_RTL := $(patsubst rtl/%,$(LP_OUT)/rtl/%,$(RTL))
 LP_PATCHES ?= $(sort $(wildcard low_power/*.patch))
 LP_SETTINGS := flow/$(BLOCK)_low_power
+LP_CONFIG := signoff/$(BLOCK)_low_power.toml
 
 # Released settings that the derivative's own settings source
 LP_SOURCED := $(addprefix flow/$(BLOCK)/,setup.tcl floorplan.tcl pdn.tcl clock.tcl eco.tcl)
 
 LP_MAKE = $(MAKE) --no-print-directory OUT=$(LP_OUT) RTL="$(LP_RTL)" SETTINGS=$(LP_SETTINGS) \
-	SOURCED_SETTINGS="$(LP_SOURCED)" SIGNOFF_CONFIG=signoff/$(BLOCK)_low_power.toml CHECKS=$(LP_OUT)/checks
+	SOURCED_SETTINGS="$(LP_SOURCED)" SIGNOFF_CONFIG=$(LP_CONFIG) CHECKS=$(LP_OUT)/checks
 
 # Copy the RTL and the bench, and apply the release 1.1 patches and then
 # the derivative's own, which leave the bench alone
@@ -39,3 +40,20 @@ LP_TARGETS := synth floorplan place cts route eco finish equiv early check-floor
 .PHONY: lp-sources $(addprefix lp-,$(LP_TARGETS))
 $(addprefix lp-,$(LP_TARGETS)): lp-%: $(LP_OUT)/sources.done
 	$(LP_MAKE) $*
+
+# The project's own checks and the hand-off views on the derivative's layout
+.PHONY: lp-checks lp-views lp-view-files
+lp-checks: lp-finish
+	$(LP_MAKE) own-checks
+
+lp-views: lp-finish
+	$(LP_MAKE) views-check
+
+lp-view-files: lp-finish
+	$(LP_MAKE) views
+
+# Release 1.1 and the derivative side by side in every bench run, their
+# outputs compared on every cycle
+.PHONY: lp-lockstep
+lp-lockstep: $(LP_OUT)/sources.done eco-sources
+	SIM="$(SIM)" python3 low_power/lockstep.py $(ECO_OUT)/rtl $(LP_OUT)/rtl $(LP_OUT)/tb/crozon_tb.sv low_power/design.json $(LP_OUT)/lockstep
