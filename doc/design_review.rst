@@ -10,9 +10,13 @@ from a review of the first whole sign-off (run 5) and what it was built
 from. Rows 22 to 28 come from a review of release 1.1's bypass bit (its
 specification and its place in the pipeline) by a reviewer with no part in
 it, who worked each case by reading and in simulation; rows 25 to 28 are
-cases that showed no fault. Bench runs are named by their ``+test``
-argument in ``tb/crozon_tb.sv``, or in the bench as ``eco/bypass/tb.patch``
-changes it for release 1.1.
+cases that showed no fault. Rows 29 to 44 come from a review of the
+low-power derivative's description (its clock gates), made before the
+patch's RTL was written by a reviewer with no part in it who had only the
+requirements, the plan and that description; the reviewer worked the cases
+by reading, and rows 41 to 44 are cases that showed no fault. Bench runs
+are named by their ``+test`` argument in ``tb/crozon_tb.sv``, or in the
+bench as ``eco/bypass/tb.patch`` changes it for release 1.1.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -163,3 +167,83 @@ changes it for release 1.1.
      - none
      - Phase zero gives sine 0 and cosine 2047, so each component is (2047 y + 1024) >> 11 for all 4,096 values, and saturation never acts. The sideband is unchanged.
      - ECO bench ``bypass`` (frames without pilots, saturated inputs), model
+   * - 29
+     - The output-register gate was to cover 140 flops. If ``m_axis_tvalid`` were among them and the gate opened only when a beat entered the register, the sink would take a frame's last beat again in every cycle with ``m_axis_tready`` high until the next frame.
+     - medium
+     - The output register stays on the free clock, so ``m_axis_tvalid`` falls after the take as before. It carries 0.17 mW, and a gate would also launch the port's data later than its valid.
+     - bench ``workload``, ``backpressure`` (every beat compared with the model), ``make lp-lockstep`` (every output on every cycle against release 1.1)
+   * - 30
+     - Flops behind a register-group gate arrive later by the gate's delay and their own subtree, which costs setup from the read registers to the lanes, hold on short paths into gated flops, and the scan links between free and gated flops.
+     - medium
+     - The description asks for gated flops to arrive with the free flops of their clock within the tree's skew target. The clock-tree stage moves gates that stand far from their registers to them before the tree is built, and the tree builder then balances the gated branches.
+     - own ``skew-latency`` and ``clock-slew`` on the derivative, sign-off ``slack`` and ``clocks`` (:doc:`../runs/r16_low_power`)
+   * - 31
+     - The slot-sum macro is behind the phase detector's gate, which also clocks the registers that drive the macro, so its own gate takes one gate delay from its lead and from its input hold at FF.
+     - medium
+     - The macro stays behind the detector's gate, as in release 1.0, and hold at its inputs is repaired with delay cells in the layout.
+     - sign-off ``slack`` at FF, the clock-tree stage's report of the macro leads (:doc:`../runs/r16_low_power`)
+   * - 32
+     - One gate covers a descriptor's nine words, while each word and byte had an enable of its own. Without those, a one-byte write would also change the other words.
+     - medium
+     - The gate opens for a write to any word of the descriptor, and inside it the word select and the byte strobes still choose which bits change.
+     - bench ``registers`` and ``descriptors``, ``make lp-lockstep``
+   * - 33
+     - About 30 mW of the saving rests on the clock-edge energy of the SRAM views, which the specification replaces by the stated 8 mW and 2 mW for every active macro.
+     - medium
+     - The power page gives the saving with and without the views' clock energy and marks every power figure as an estimate. The stated macro powers stay on every macro, in the sign-off's power and in the IR checks at peak and at 1.25 times peak.
+     - sign-off ``power`` and ``ir``, own ``ir-125``, :doc:`power`
+   * - 34
+     - The flop counts did not match the groups: the output store has 15 entries of 140 flops, not 14, and the copy holds the bypass bit besides the 377 descriptor flops.
+     - low
+     - The description lists 15 entry gates and the copy's 378 flops, the 377 of the descriptor copy with its point spacings and the bypass bit. The power script counts the flops behind each gate in the netlist.
+     - ``scripts/power_groups.py`` (``gates.tsv``), :doc:`power`
+   * - 35
+     - A BIST run between frames needs the slot-sum macro's clock, which passes the phase detector's gate as well as its own.
+     - low
+     - The detector's enable already holds the BIST run, so both gates are open for the whole run.
+     - own ``bist-netlist`` on the derivative (37 runs), bench ``bist``
+   * - 36
+     - The reset term on a macro gate clocks the macro during reset with ``ce_in`` low and puts ``rst_n`` on twelve gate enables, with no flop behind them to reset.
+     - low
+     - The macro gates leave the reset out. Every register gate keeps the reset of the flops behind it.
+     - sign-off ``slack``, own ``xcheck``
+   * - 37
+     - Not every enable comes from a register: the writer's word enable depends on ``s_axis_tvalid`` within the cycle.
+     - low
+     - The description says so. The path from the port to the gate is timed with the port's input delay like any other.
+     - sign-off ``slack`` and ``constrained``
+   * - 38
+     - An enable that is unknown after reset would give an unknown gated clock and unknown flops behind it.
+     - low
+     - Each register gate's enable holds the reset, and the other terms come from registers that the reset clears.
+     - own ``xcheck`` on the derivative's RTL, synthesized and final netlists
+   * - 39
+     - The macro gate alone drives the macro's clock pin, and the 60 ps clock slew applies to its output.
+     - low
+     - The layout gives each macro gate the strongest gate cell (ICGx8DC) beside the macro's clock pin.
+     - own ``clock-slew`` at every tree pin, both corners and modes
+   * - 40
+     - The description's read path was one cycle off (the multiplexer takes the read register two cycles after the read), and it did not say which gated groups the bypass patch touches, nor that the hand-off views change.
+     - low
+     - The description gives the cycles E, E+1 and E+2, says that the bypass patch touches only the descriptor copy, and that the integration takes the derivative's own Liberty and SDC.
+     - bench runs, ``make lp-lockstep``, ``make lp-views``
+   * - 41
+     - Each gate's enable against the access it opens for: the macro's ``ce_in``, the read register in the cycle after the read, the write register with ``wr_en``, the store entry, the copy and the descriptor registers in the cycle in which release 1.1 wrote them.
+     - none
+     - Each enable is high in the cycle whose ending edge the access needs, so no access moves.
+     - ``make lp-lockstep`` (every output on every cycle against release 1.1)
+   * - 42
+     - What ``rd_out`` holds while a macro's clock is stopped, and who reads it.
+     - none
+     - It holds the last access, and only the read register in the cycle after a read and the BIST compare after a BIST read take it.
+     - bench runs, ``make lp-lockstep``
+   * - 43
+     - Scan shift and capture through every new gate, and a core reset or a lite reset with the gates closed.
+     - none
+     - The test enable opens every gate in shift; the gate's latch changes only while the clock is low; each register gate opens while its domain's reset is low.
+     - own ``scan-shift`` and ``xcheck`` on the derivative, bench ``core_reset``, ``lite_reset``, ``resets``
+   * - 44
+     - A BIST start while a pass is running, and two gates in series.
+     - none
+     - The BIST waits until the stored frames have finished pass 5, as the interface specification states, and then opens every macro gate for its whole run. The second gate's latch follows its enable while the first holds the clock low, so the first edge passes whole or not at all.
+     - bench ``bist``, own ``bist-netlist``

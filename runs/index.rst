@@ -137,9 +137,18 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - die 57,485 um2, cells 16,225 um2
+   * - :doc:`r16_low_power`
+     - low-power derivative from synthesis to GDS, whole sign-off (all but ``record``)
+     - +14.9
+     - 0
+     - +5.5 (FF)
+     - 0 (1 after global route, left to detailed routing)
+     - 0
+     - die 57,485 um2, cells 16,168 um2, 135.6 mW
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
 once since, in ``output_stream``, whose store read one entry past its end
 (:doc:`../doc/design_review`, row 19). The RTL of release 1.0 is locked,
-and release 1.1 changes it only through the patch in ``eco/bypass``.
+and release 1.1 changes it only through the patch in ``eco/bypass``. The
+low-power derivative adds the patch in ``low_power`` on top of that one.

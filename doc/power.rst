@@ -1,0 +1,163 @@
+Power
+=====
+
+The block's power is measured by the sign-off's power check at peak load:
+an estimation pass of the first frame in the testbench's ``workload`` run,
+while the next 256APSK frame arrives at 500 Mbaud (19,123 to 23,428 ns, the
+window that the bench prints as ``peak_from_ns`` and ``peak_to_ns``). The
+check simulates that run on the final netlist, takes every pin's activity
+from it, clock pins included, and computes the power at the typical corner
+in functional mode with the extracted parasitics. The SRAM views are
+placeholders, so the stated 8 mW of each 256x256 macro and 2 mW of each
+128x64 macro are added to every macro, whether or not its clock runs. Every
+figure on this page is therefore an estimate.
+
+Release 1.0 and release 1.1 take 175.6 mW (runs 13 and 15). The low-power
+derivative ``crozon_low_power`` takes 135.6 mW, against its goal of at
+most 145 mW (run 16).
+
+Clock gating
+------------
+
+The derivative adds 44 clock gates to release 1.1, each a ``clock_gate``
+with ``scan_en`` as its test enable (``low_power/README.rst`` gives each
+gate's enable). Every macro's clock now runs only in the cycles that read
+or write it and during a BIST run, and the register groups that are loaded
+in few cycles are clocked only when they are loaded.
+
+.. table:: Flops and macros behind a clock gate
+
+   ========================== =============== ====================
+   item                       release 1.1     ``crozon_low_power``
+   ========================== =============== ====================
+   clock gates                7               51
+   flops behind a gate        7,139 (42.1%)   13,669 (80.7%)
+   macros behind a gate       1 of 12         12 of 12
+   ========================== =============== ====================
+
+The share of cycles in which each gate is open over the peak window comes
+from the workload run's activity on the gate's enable pin. The frame being
+estimated is in buffer 0 (macros 0 to 4), and the next frame is written to
+buffer 1 (macros 5 to 9).
+
+.. table:: Enable duty over the peak window (run 16)
+
+   ================================= ===== ========== ==============
+   gate                              gates behind     enable duty
+                                           each
+   ================================= ===== ========== ==============
+   frame-buffer macros 0 to 4        5     1 macro    9.8%
+   frame-buffer macros 5 to 9        5     1 macro    1.0%
+   slot-sum macro                    1     1 macro    11.2%
+   track macro                       1     1 macro    16.9%
+   read registers of macros 0 to 4   5     240 flops  9.8%
+   read registers of macros 5 to 9   5     240 flops  0%
+   frame-buffer write register       1     248 flops  5.0%
+   writer output word                1     252 flops  5.0%
+   output store entries              15    140 flops  0%
+   descriptor copy                   1     378 flops  0%
+   descriptor registers              4     288 flops  0%
+   derotator lanes (release 1.0)     1     1,766      100%
+   demapper lanes (release 1.0)      5     969-1,090  100%
+   phase detector (release 1.0)      1     407        100%
+   ================================= ===== ========== ==============
+
+The output store, the descriptor copy and the descriptor registers are
+loaded only in pass 5, at a frame's start and by register writes, so their
+gates stay shut in an estimation pass.
+
+Power by share
+--------------
+
+The shares are the sign-off's own figures. Leakage is part of the other
+rows.
+
+.. table:: Power at peak load by share (estimate)
+
+   ====================================== ============= ====================
+   share                                  release 1.1   ``crozon_low_power``
+                                          (run 15)      (run 16)
+   ====================================== ============= ====================
+   macros, stated 8 mW and 2 mW           84.0 mW       84.0 mW
+   macros, what their views charge        34.1 mW       3.9 mW
+   registers                              25.9 mW       18.7 mW
+   other cells                            21.4 mW       20.8 mW
+   clock tree and clock gates             10.2 mW       8.3 mW
+   total                                  175.6 mW      135.6 mW
+   of it leakage                          1.8 mW        1.8 mW
+   ====================================== ============= ====================
+
+Of the saving of 40.0 mW, 30.2 mW is the clock-edge energy that the SRAM
+views charge (1.345 pJ an edge, 2.69 mW a macro at 1 GHz). That figure rests
+on the placeholder views, which the specification replaces by the stated
+macro powers, so it may not hold for the real memories. Without it, the
+standard cells alone save 9.8 mW, from 57.5 mW to 47.8 mW (17%): 7.2 mW in
+the registers, 1.8 mW in the clock tree and 0.8 mW in other cells.
+
+Power by unit
+-------------
+
+``scripts/power_groups.py`` sums the sign-off's per-instance power by unit.
+A logic cell counts to the unit of the nearest register or macro that it
+drives, and a clock buffer to the unit of the sinks below it. The stated
+macro powers are left out.
+
+.. table:: Power at peak load by unit, without the stated macro powers (estimate)
+
+   ============================= ============= ====================
+   unit                          release 1.1   ``crozon_low_power``
+   ============================= ============= ====================
+   frame buffers (``u_buffer``)  37.2 mW       6.9 mW
+   demapper lanes                26.6 mW       26.8 mW
+   derotator lanes               7.6 mW        7.6 mW
+   track estimator               4.7 mW        2.3 mW
+   output stream                 4.2 mW        1.2 mW
+   phase detector                4.1 mW        1.9 mW
+   pass control                  2.7 mW        2.0 mW
+   frame writer                  1.5 mW        1.4 mW
+   AXI4-Lite registers           1.1 mW        0.2 mW
+   the rest                      1.9 mW        1.4 mW
+   total                         91.6 mW       51.6 mW
+   ============================= ============= ====================
+
+The demapper and derotator lanes now take two thirds of what is left. They
+are busy in every cycle of a pass, and their gates are already open for the
+whole of it.
+
+Timing and IR drop
+------------------
+
+A gate in a macro's clock path moves both the macro's hold and its setup,
+so the derivative's layout places each macro's gate at the macro's clock
+pin and feeds it from the macro tree, and keeps the leads of release 1.0
+(:doc:`plan`, Clock tree).
+
+.. table:: Margins at sign-off
+
+   ============================== ============= ====================
+   figure                         release 1.0   ``crozon_low_power``
+                                  (run 13)      (run 16)
+   ============================== ============= ====================
+   setup slack at SS, functional  +16.5 ps      +14.9 ps
+   hold slack at FF               +4.6 ps       +5.5 ps
+   hold slack at SS               +21.5 ps      +19.3 ps
+   static IR at 1.25 x peak, VDD  1.27%         1.01%
+   static IR at 1.25 x peak, VSS  1.32%         1.23%
+   ============================== ============= ====================
+
+The derivative's worst setup path runs from ``rst_n`` to the enable of an
+output-store gate, and its worst hold path is a scan link into a
+frame-buffer read register. The IR figures come from the project's own check
+(``make lp-checks``), which puts the stated macro powers in place of the
+views' and scales every instance to 1.25 times its peak power.
+
+Running it
+----------
+
+``make lp-finish`` builds the derivative, and ``signoff run
+signoff/crozon_low_power.toml`` measures its power among the other checks.
+The tables above come from ``python3 scripts/power_groups.py
+build/signoff/crozon_low_power/power/instances.tsv
+build/signoff/crozon_low_power/activity/activity.tcl
+build/crozon_low_power/final.v OUT_FOLDER``, which writes ``units.tsv``,
+``groups.tsv``, ``gates.tsv`` and ``summary.tsv``.
