@@ -33,3 +33,20 @@ crozon_bypass,setup_slack_ns,0.016552
 crozon_bypass,synth_cells,92510
 crozon_bypass,timed_endpoints,90622
 crozon_bypass,wire_length_um,960983
+crozon_low_power,bench_frame_cycles,8565
+crozon_low_power,bench_input_stall_cycles,0
+crozon_low_power,bench_peak_from_ns,19123
+crozon_low_power,bench_peak_to_ns,23428
+crozon_low_power,bench_turnaround_cycles,33
+crozon_low_power,cell_area_um2,16167.8
+crozon_low_power,core_area_um2,55432
+crozon_low_power,die_area_um2,57484.9
+crozon_low_power,excepted_endpoints,0
+crozon_low_power,exceptions,1
+crozon_low_power,hold_slack_ns,0.005495
+crozon_low_power,period_ns,1
+crozon_low_power,power_mw,135.649
+crozon_low_power,setup_slack_ns,0.014949
+crozon_low_power,synth_cells,88193
+crozon_low_power,timed_endpoints,90754
+crozon_low_power,wire_length_um,986617
