@@ -88,7 +88,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/crozon/setup.tcl",
+    "config": "flow/crozon_low_power/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
