@@ -27,6 +27,23 @@ GDS, Liberty models and scan chain table change; the LEF abstract and the
 SDC do not. Five ``clk`` flops join the scan chains, one each in chains 5
 and 8 to 11, which then hold 1,045 flops.
 
+Release 1.2
+-----------
+
+Release 1.2 is the low-power derivative ``crozon_low_power``: release 1.1's
+function with clock gates on the macros and on the register groups that
+are loaded in few cycles (:doc:`power`). It is built from synthesis on
+release 1.0's outline, pins, pin order and bumps, and the sign-off holds its
+ports, pins, pin order and outline equal to release 1.0's, so a floorplan
+built for release 1.0 takes it with the same LEF pins. Everything inside
+the outline is laid out anew. Take its views from
+``build/crozon_low_power/views/``, which ``make lp-views`` writes with the
+same names as release 1.0's. The netlist, SPEF, GDS, Liberty models and scan
+chain table change: chains 0 to 4 hold 1,045 ``clk`` flops, chains 5 to 14
+hold 1,044, and chain 15 the 1,276 ``lite_clk`` flops. The block takes
+135.6 mW at peak load against 175.6 mW (an estimate), and its supply
+current falls in proportion; the bumps and the grid are release 1.0's.
+
 Clocks
 ------
 

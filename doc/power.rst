@@ -81,8 +81,8 @@ rows.
    macros, stated 8 mW and 2 mW           84.0 mW       84.0 mW
    macros, what their views charge        34.1 mW       3.9 mW
    registers                              25.9 mW       18.7 mW
-   other cells                            21.4 mW       20.8 mW
-   clock tree and clock gates             10.2 mW       8.3 mW
+   other cells                            21.4 mW       20.6 mW
+   clock tree and clock gates             10.2 mW       8.4 mW
    total                                  175.6 mW      135.6 mW
    of it leakage                          1.8 mW        1.8 mW
    ====================================== ============= ====================
@@ -91,7 +91,7 @@ Of the saving of 40.0 mW, 30.2 mW is the clock-edge energy that the SRAM
 views charge (1.345 pJ an edge, 2.69 mW a macro at 1 GHz). That figure rests
 on the placeholder views, which the specification replaces by the stated
 macro powers, so it may not hold for the real memories. Without it, the
-standard cells alone save 9.8 mW, from 57.5 mW to 47.8 mW (17%): 7.2 mW in
+standard cells alone save 9.8 mW, from 57.5 mW to 47.7 mW (17%): 7.2 mW in
 the registers, 1.8 mW in the clock tree and 0.8 mW in other cells.
 
 Power by unit
