@@ -10,51 +10,56 @@ registers and a memory BIST. The block is one flat level, `crozon`, on ASAP7
 at 1.0 GHz, with ten 256x256 and two 128x64 SRAM macros and its own power
 grid fed from package bumps.
 
-<img src="runs/r14_layout.png" width="300" alt="Layout of release 1.1">
+<img src="runs/r16_layout.png" width="300" alt="Layout of release 1.2, the low-power derivative">
 
-**Status: release 1.1, signed off.** Release 1.1 adds a bypass bit to each
-constellation descriptor (`DESCn_CONFIG` bit 31), which outputs a frame
-derotated by phase zero for bring-up ([interface](doc/interface.rst),
-Bypass). It is made as an ECO on release 1.0's routed database: `rtl/` and
-`tb/` stay as release 1.0 has them, and the change is a patch in
-[eco/bypass](eco/bypass/README.rst) that make applies to copies.
-`make signoff` from a clean checkout of commit 3ac10dd rebuilt release
-1.0's layout unchanged, applied the ECO, and ended in `SIGNOFF PASS` for
-both `crozon` and `crozon_bypass`, the latter run with `--release`, with
-every project check passing on both layouts
-([run 15](runs/r15_release_1_1.rst), [run 14](runs/r14_bypass_eco.rst)).
-`signoff/pending` is empty.
+**Status: release 1.2, signed off.** Release 1.2 is the low-power
+derivative `crozon_low_power`: release 1.1's function with 44 clock gates
+added by a patch in [low_power](low_power/README.rst), implemented from
+synthesis on release 1.0's outline, pins, pin order and bump map, so that it
+takes the released block's place in the chip with the same LEF pins. It
+takes 135.6 mW at peak load against 175.6 mW for releases 1.0 and 1.1 and
+its goal of 145 mW ([power](doc/power.rst), an estimate). `make signoff`
+from a clean checkout of commit COMMIT17 rebuilt releases 1.0 and 1.1
+unchanged, built the derivative, and ended in `SIGNOFF PASS` for `crozon`,
+`crozon_bypass` and `crozon_low_power`, the derivative's run with
+`--release`, with every project check passing on the three layouts
+([run 17](runs/r17_release_1_2.rst), [run 16](runs/r16_low_power.rst)).
+There is no open item (no `tb/pending` or `signoff/pending` row).
 
-Release 1.0 stands as before: `make signoff` and `signoff run
-signoff/crozon.toml --release` on commit 2170126 ended in `SIGNOFF PASS`
-([run 13](runs/r13_release.rst)). The RTL was frozen at commit f87d01f and
-is now locked as of release 1.0.
+Release 1.1 stands as before: it adds a bypass bit to each constellation
+descriptor (`DESCn_CONFIG` bit 31, [interface](doc/interface.rst),
+Bypass), made as an ECO on release 1.0's routed database with the patches
+in [eco/bypass](eco/bypass/README.rst), and `make signoff` on commit
+3ac10dd ended in `SIGNOFF PASS` for `crozon` and `crozon_bypass`
+([run 15](runs/r15_release_1_1.rst)). Release 1.0 was signed off on commit
+2170126 ([run 13](runs/r13_release.rst)). `rtl/`, `tb/`, the bypass
+patches and the test cases are locked as release 1.0 and 1.1 have them.
 
 ## Targets and results
 
-Release 1.0's figures come from run 13 and release 1.1's from run 15.
-Figures that rest on the SRAM abstracts or the stated macro powers are
-estimates.
+Release 1.0's figures come from run 13, release 1.1's from run 15 and
+release 1.2's from run 17. Figures that rest on the SRAM abstracts or the
+stated macro powers are estimates.
 
-| target | limit | release 1.0 | release 1.1 | check |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +16.5 ps (func), +1,845 ps (shift) | +16.6 ps (func), +1,845 ps (shift) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +4.6 ps at FF, +21.5 ps at SS | +4.6 ps at FF, +21.5 ps at SS | sign-off `slack` |
-| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 10.4 ps | met, port skew 10.3 ps | sign-off `slack`, `clocks` |
-| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 53.2 ps at SS | met; clock tree 53.2 ps at SS | sign-off `electrical`, own `clock-slew` |
-| SLVT share of instances | <= 32% | 10.6% | 10.6% | own `slvt-share` |
-| square outline, starting utilization | 54% of core less macros | 53.7%, die 239.76 um square (57,485 um2, goal <= 57,500) | unchanged (frozen) | own `utilization`, sign-off `goals`, `frozen` |
-| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.27%, VSS 1.32% (estimate) | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
-| static IR at peak power | <= 2.4% | 1.30% (estimate) | 1.30% (estimate) | sign-off `ir` |
-| longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | bench `throughput` |
-| pass turnaround | <= 60 cycles | 33 | 33 | bench |
-| input stall at 500 Mbaud | 0 | 0 | 0 | bench `throughput` |
-| DRC (ASAP7: no class beyond a stock block's) | none | none | none, on three draws of windows | sign-off `drc` |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
-| memory BIST on the final netlist | pass | pass (37 runs) | pass (37 runs) | own `bist-netlist` |
-| power at peak load | -- | 175.6 mW (estimate) | 175.6 mW (estimate) | sign-off `power` |
-| instances | about 50,000 | 93,032 cells after synthesis | 92,510 cells after synthesis of the patched RTL; the layout keeps release 1.0's cells, 86 added and 78 removed | sign-off `size`, [plan](doc/plan.rst) |
-| ECO size: cells added, removed, resized, moved; nets rerouted | 90, 80, 0, 0, 500 | -- | 86, 78, 0, 0, 429 | sign-off `frozen`, `goals` |
+| target | limit | release 1.0 | release 1.1 | release 1.2 (`crozon_low_power`) | check |
+|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +16.5 ps (func), +1,845 ps (shift) | +16.6 ps (func), +1,845 ps (shift) | +14.9 ps (func), +1,861 ps (shift) | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +4.6 ps at FF, +21.5 ps at SS | +4.6 ps at FF, +21.5 ps at SS | +5.5 ps at FF, +19.3 ps at SS | sign-off `slack` |
+| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 10.4 ps | met, port skew 10.3 ps | met, port skew 15.1 ps | sign-off `slack`, `clocks` |
+| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 53.2 ps at SS | met; clock tree 53.2 ps at SS | met; clock tree 53.5 ps at SS | sign-off `electrical`, own `clock-slew` |
+| SLVT share of instances | <= 32% | 10.6% | 10.6% | 8.3% | own `slvt-share` |
+| square outline, starting utilization | 54% of core less macros | 53.7%, die 239.76 um square (57,485 um2, goal <= 57,500) | unchanged (frozen) | 52.3%, release 1.0's die, pins and pin order (frozen) | own `utilization`, sign-off `goals`, `frozen` |
+| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.01%, VSS 1.23% (estimate) | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
+| static IR at peak power | <= 2.4% | 1.30% (estimate) | 1.30% (estimate) | 0.89% (estimate) | sign-off `ir` |
+| longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | 11,345 | bench `throughput` |
+| pass turnaround | <= 60 cycles | 33 | 33 | 33 | bench |
+| input stall at 500 Mbaud | 0 | 0 | 0 | 0 | bench `throughput` |
+| DRC (ASAP7: no class beyond a stock block's) | none | none | none, on three draws of windows | none | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
+| memory BIST on the final netlist | pass | pass (37 runs) | pass (37 runs) | pass (37 runs) | own `bist-netlist` |
+| power at peak load | release 1.2: <= 145 mW | 175.6 mW (estimate) | 175.6 mW (estimate) | 135.6 mW (estimate) | sign-off `power`, [power](doc/power.rst) |
+| instances | about 50,000 | 93,032 cells after synthesis | 92,510 cells after synthesis of the patched RTL; the layout keeps release 1.0's cells, 86 added and 78 removed | 88,193 cells after synthesis | sign-off `size`, [plan](doc/plan.rst) |
+| ECO size: cells added, removed, resized, moved; nets rerouted | 90, 80, 0, 0, 500 | -- | 86, 78, 0, 0, 429 | -- | sign-off `frozen`, `goals` |
 
 ## What is closed and what is open
 
@@ -64,6 +69,13 @@ and `bypass_write`, made by a scripted ECO on the released database
 (`flow/functional_eco.tcl`) and proved equal to the patched RTL. Mutant 96
 is explained in `tb/README.rst`, and the fast Liberty model's hold figure
 in [run 8](runs/r08_views.rst).
+
+Closed in release 1.2: the power recovery. The clock gates were chosen
+from release 1.1's per-instance power by `scripts/power_groups.py`, the
+patch's description was reviewed before its RTL was written (design review
+rows 29 to 44), every bench run passes on the derivative, and a lockstep
+run (`make lp-lockstep`) compared every output of release 1.1 and the
+derivative on every cycle of 11 bench runs with no mismatch.
 
 Open, and stated where they stand:
 
@@ -79,6 +91,11 @@ Open, and stated where they stand:
   was checked on three draws ([run 14](runs/r14_bypass_eco.rst)).
 - The ECO's changed registers are named in its settings from the RTL
   patch; the equivalence checks show the list complete.
+- Of release 1.2's saving of 40.0 mW, 30.2 mW is the clock-edge energy
+  that the placeholder SRAM views charge, which the real memories may not
+  have; the standard cells alone save 9.8 mW ([power](doc/power.rst)).
+- The lockstep run leaves out `bist_faults`, whose fault model picks a
+  macro by a part of its path that both copies share.
 
 ## Using the repository
 
@@ -98,48 +115,58 @@ sources, the reference model's own convergence check, the flow through
 global placement (which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 equivalence check of the placed netlist against the RTL, the early sign-off
-on the placed layout and the floorplan and scan check, and ends with a line
-`N passed, N failed`. It took 11 minutes on this machine.
+on the placed layout and the floorplan and scan check. Beside these, in a
+second stream, it runs the lock, design and bench checks of the low-power
+derivative's sources and its flow through global placement with its early
+sign-off and floorplan check. It ends with a line `N passed, N failed`
+(11 checks), and took CITIME minutes on this machine.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about eight
-minutes), applies the bypass ECO to the released database (about eight
-minutes), runs the whole sign-off on each layout (`signoff/crozon.toml` and
-`signoff/crozon_bypass.toml`, about 60 minutes each on 4 cores) and, beside
-each, on its own layout:
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS (about
+three minutes), applies the bypass ECO to its database (about one minute)
+and builds the low-power derivative from synthesis to GDS (about five
+minutes). It then runs the three whole sign-offs side by side, each on four
+threads (`signoff/crozon.toml`, `signoff/crozon_bypass.toml` and
+`signoff/crozon_low_power.toml`), and beside each, on its own layout:
 
-- the project's own checks (`make own-checks`): the four-state reset check,
-  the scan shift through every chain, SLVT share, utilization, clock slew at
-  every tree pin, skew and insertion delay, IR drop at 1.25 times peak power,
-  and the memory BIST on the final netlist with planted faults;
-- the hand-off views (`make views`) and their read-back (`make views-check`):
-  GDS, LEF abstract, Liberty models at the slow and fast corners, the
-  scan-inserted netlist with its scan chain table, SPEF and the SDC of both
-  modes, in `build/crozon/views/` and, for release 1.1, beside them in
-  `build/crozon_bypass/views/` (`make views` writes both; `make eco-checks`
-  and `make eco-views` check the ECO's layout and views);
-- the generated pages (`make docs`, `make ir-page`): the
+- the project's own checks (`make own-checks`, `make eco-checks`,
+  `make lp-checks`): the four-state reset check, the scan shift through
+  every chain, SLVT share, utilization, clock slew at every tree pin, skew
+  and insertion delay, IR drop at 1.25 times peak power, and the memory
+  BIST on the final netlist with planted faults;
+- the hand-off views and their read-back (`make views-check`,
+  `make eco-views`, `make lp-views`): GDS, LEF abstract, Liberty models at
+  the slow and fast corners, the scan-inserted netlist with its scan chain
+  table, SPEF and the SDC of both modes, in `build/crozon/views/`,
+  `build/crozon_bypass/views/` and `build/crozon_low_power/views/`
+  (`make views` writes all three);
+- for release 1.0, the generated pages (`make docs`, `make ir-page`): the
   [pin order](doc/pin_order.rst), the [bump map](doc/bump_map.rst) and the
   [IR analysis](doc/ir_analysis.rst), checked against the layout as they are
   written;
-- the layout picture (`make picture`).
+- for the ECO and the derivative, the equivalence check against their
+  patched RTL (`make eco-equiv`, `make lp-equiv`), and for the derivative
+  the lockstep run against release 1.1 (`make lp-lockstep`);
+- the layout pictures.
 
-The ECO's layout also gets the equivalence check against the patched RTL
-(`make eco-equiv`) and its picture. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS`
-pass options such as `--record` or `--release` to the two sign-off runs.
-It ends with `make signoff: every step passed` or `make signoff: a step
-failed`, and the own checks' logs are in `build/logs/`. Make `build/` a link to a folder under `/var/cache` first, so that
-the large files stay out of the checkout. [doc/integration.rst](doc/integration.rst)
-gives what the chip needs from the block.
+`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `LP_SIGNOFF_ARGS` pass options such
+as `--record` or `--release` to the three sign-off runs. It ends with
+`make signoff: every step passed` or `make signoff: a step failed`, and
+each part's log is in `build/logs/`. It took SIGNTIME minutes in run 17.
+Make `build/` a link to a folder under `/var/cache` first, so that the
+large files stay out of the checkout.
+[doc/integration.rst](doc/integration.rst) gives what the chip needs from
+the block, and [doc/power.rst](doc/power.rst) the power and clock gating.
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `crozon` (release 1.0, locked) |
 | `eco/` | release 1.1's bypass ECO: RTL and bench patches and its design list |
+| `low_power/` | release 1.2's power patch, its design list, make include and lockstep run |
 | `tb/` | the self-checking testbench, the reset and scan checks, macro models |
 | `model/` | the bit-exact reference model and its convergence check |
 | `tests/cases/` | input and expected output, written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout flow; `flow/crozon/` holds the block's own settings |
+| `flow/` | the layout flow; `flow/crozon/` holds the block's own settings and `flow/crozon_low_power/` the derivative's |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `scripts/` | the project's own checks and flow scripts |
