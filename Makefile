@@ -114,11 +114,11 @@ include scripts/docs.mk
 
 # Whole sign-off from a clean checkout: the released layout to GDS, the
 # functional ECO on it and the low-power derivative from synthesis, then the
-# sign-off command on the three layouts side by side, each with the
-# project's own checks, the hand-off views and their read-back beside it,
-# all run even when one fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and
-# LP_SIGNOFF_ARGS can add options such as --record or --release, and
-# RUN_RECORD names the run record that the IR page's figures belong to.
+# sign-off command on the three layouts, each with the project's own checks,
+# the hand-off views and their read-back beside it, all run even when one
+# fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and LP_SIGNOFF_ARGS can add options
+# such as --record or --release, and RUN_RECORD names the run record that
+# the IR page's figures belong to.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
@@ -128,18 +128,27 @@ ECO_CHECKS := build/checks_$(ECO)
 # RTL and OUT stay as they are, since the flow's stages are built from them.
 ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
 	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
-SIGNOFF_PARTS := released bypass low_power
-.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+
+# The sign-offs run in two lanes of four threads each: the released layout
+# and then the derivative in one, the ECO in the other. Each sign-off holds
+# about 9 GB for its whole run and peaks near 15 GB, so three side by side
+# went past the machine's 47 GB, and the derivative's was killed for want of
+# memory (run 17).
+SIGNOFF_LANES := "released low_power" "bypass"
+.PHONY: signoff-released signoff-bypass signoff-low_power
 signoff: finish eco-finish lp-finish
-	@status=0; mkdir -p build/logs; \
-	for part in $(SIGNOFF_PARTS); do \
-		echo "make signoff: $$part, log build/logs/signoff_$$part.log"; \
-		$(MAKE) --no-print-directory signoff-$$part > build/logs/signoff_$$part.log 2>&1 & \
-		echo $$! > build/logs/signoff_$$part.pid; \
+	@status=0; mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
+	for lane in $(SIGNOFF_LANES); do \
+		( for part in $$lane; do \
+			echo "make signoff: $$part, log build/logs/signoff_$$part.log"; \
+			$(MAKE) --no-print-directory signoff-$$part > build/logs/signoff_$$part.log 2>&1; \
+			echo $$? > build/logs/signoff_$$part.status; \
+		done ) & \
 	done; \
-	for part in $(SIGNOFF_PARTS); do \
-		wait $$(cat build/logs/signoff_$$part.pid) || { status=1; echo "make signoff: a step of $$part failed"; }; \
+	wait; \
+	for part in released bypass low_power; do \
 		grep "^SIGNOFF \|OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP \|^make signoff-" build/logs/signoff_$$part.log; \
+		test "$$(cat build/logs/signoff_$$part.status 2>/dev/null)" = 0 || { status=1; echo "make signoff: a step of $$part failed"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
 	exit $$status
