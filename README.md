@@ -124,9 +124,14 @@ sign-off and floorplan check. It ends with a line `N passed, N failed`
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS (about
 three minutes), applies the bypass ECO to its database (about one minute)
 and builds the low-power derivative from synthesis to GDS (about five
-minutes). It then runs the three whole sign-offs side by side, each on four
-threads (`signoff/crozon.toml`, `signoff/crozon_bypass.toml` and
-`signoff/crozon_low_power.toml`), and beside each, on its own layout:
+minutes). It then runs the three whole sign-offs (`signoff/crozon.toml`,
+`signoff/crozon_bypass.toml` and `signoff/crozon_low_power.toml`, about 70
+minutes each on four threads) in two lanes side by side, release 1.0 and
+then the derivative in one and the ECO in the other. Each sign-off holds
+about 9 GB for its whole run and peaks near 15 GB, so the three at once
+went past this machine's 47 GB, and the derivative's was killed for want of
+memory ([run 17](runs/r17_release_1_2.rst)). Beside each sign-off, on its
+own layout, it runs:
 
 - the project's own checks (`make own-checks`, `make eco-checks`,
   `make lp-checks`): the four-state reset check, the scan shift through
@@ -151,7 +156,7 @@ threads (`signoff/crozon.toml`, `signoff/crozon_bypass.toml` and
 `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `LP_SIGNOFF_ARGS` pass options such
 as `--record` or `--release` to the three sign-off runs. It ends with
 `make signoff: every step passed` or `make signoff: a step failed`, and
-each part's log is in `build/logs/`. It took SIGNTIME minutes in run 17.
+each part's log is in `build/logs/`.
 Make `build/` a link to a folder under `/var/cache` first, so that the
 large files stay out of the checkout.
 [doc/integration.rst](doc/integration.rst) gives what the chip needs from
