@@ -145,6 +145,14 @@ otherwise, and hold is the worst of SS and FF.
      - 0 (1 after global route, left to detailed routing)
      - 0
      - die 57,485 um2, cells 16,168 um2, 135.6 mW
+   * - :doc:`r17_release_1_2`
+     - whole sign-off of the three layouts from a clean checkout, release 1.2; the derivative's, killed for memory beside the others, run again alone
+     - +14.9 (derivative), +16.5 (1.0), +16.6 (1.1)
+     - 0
+     - +5.5 (FF), +4.6 (FF), +4.6 (FF)
+     - 0
+     - 0
+     - as runs 13, 15 and 16 (the same ``final.def``)
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed

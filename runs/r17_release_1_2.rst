@@ -85,7 +85,15 @@ equivalence and the pictures::
 Release 1.2
 -----------
 
-LP_RESULT
+The derivative's sign-off was first run again alone at 13:45 and spoiled
+when the disk filled with old build folders: ``power``, ``ir``, ``bench``,
+``parasitics`` and ``slack`` ended in errors, their tools having written no
+output. The old folders were removed, and the run was started again at
+14:10 on the same build::
+
+   signoff run signoff/crozon_low_power.toml -j 4 --release
+
+That run had not ended when this record was last changed.
 
 Not checked
 -----------
