@@ -126,7 +126,8 @@ on the placed layout and the floorplan and scan check. Beside these, in a
 second stream, it runs the lock, design and bench checks of the low-power
 derivative's sources and its flow through global placement with its early
 sign-off and floorplan check. It ends with a line `N passed, N failed`
-(11 checks), and took CITIME minutes on this machine.
+(11 checks), and took 14 minutes on this machine, with a sign-off running
+beside it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS (about
 three minutes), applies the bypass ECO to its database (about one minute)
