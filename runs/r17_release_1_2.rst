@@ -40,7 +40,7 @@ equivalence check and the lockstep run::
 
    OWN_CHECKS PASS 8 checks
    VIEWS_CHECK PASS 3 read-backs
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence of the placed netlist with the patched RTL: EQUIVALENT
    LOCKSTEP PASS 11 runs, 611778 cycles compared with no mismatch, 1 skipped
 
 The derivative's sign-off was then run again alone in the same clone, on
