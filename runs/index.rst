@@ -146,7 +146,7 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - die 57,485 um2, cells 16,168 um2, 135.6 mW
    * - :doc:`r17_release_1_2`
-     - whole sign-off of the three layouts from a clean checkout, release 1.2; the derivative's, killed for memory beside the others, run again alone
+     - whole sign-off of the three layouts from a clean checkout, release 1.2; 1.0 and 1.1 pass, the derivative's, killed for memory beside them, passes run again alone with ``--release``
      - +14.9 (derivative), +16.5 (1.0), +16.6 (1.1)
      - 0
      - +5.5 (FF), +4.6 (FF), +4.6 (FF)

@@ -93,7 +93,22 @@ output. The old folders were removed, and the run was started again at
 
    signoff run signoff/crozon_low_power.toml -j 4 --release
 
-That run had not ended when this record was last changed.
+It took 75 minutes and passed every check, as a release run (report
+``release: true``), with the record compared against ``runs/signoff.csv``::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crozon_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are run 16's: 135.65 mW, setup +14.9 ps, hold +5.5 ps, IR at
+peak 0.89%.
 
 Not checked
 -----------

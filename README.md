@@ -12,8 +12,8 @@ grid fed from package bumps.
 
 <img src="runs/r16_layout.png" width="300" alt="Layout of release 1.2, the low-power derivative">
 
-**Status: release 1.2; the three sign-offs have not passed within one
-`make signoff` run.** Release 1.2 is the low-power
+**Status: release 1.2, each layout signed off; the three sign-offs have
+not passed within one `make signoff` run.** Release 1.2 is the low-power
 derivative `crozon_low_power`: release 1.1's function with 44 clock gates
 added by a patch in [low_power](low_power/README.rst), implemented from
 synthesis on release 1.0's outline, pins, pin order and bump map, so that it
@@ -24,11 +24,9 @@ from a clean checkout of commit 5bbf052 rebuilt releases 1.0 and 1.1
 unchanged and built the derivative; `crozon` and `crozon_bypass` ended in
 `SIGNOFF PASS`, and the project's own checks, views, equivalence checks
 and the lockstep run passed on all three layouts. The derivative's
-sign-off, run beside the other two, was killed for want of memory; its run
-alone on the same build with `--release` is recorded in
-[run 17](runs/r17_release_1_2.rst), and its first whole sign-off, which
-passed every check but the then missing record, in
-[run 16](runs/r16_low_power.rst).
+sign-off, run beside the other two, was killed for want of memory; run
+again alone on the same build with `--release`, it ended in `SIGNOFF PASS`
+([run 17](runs/r17_release_1_2.rst), [run 16](runs/r16_low_power.rst)).
 `make signoff` now runs the sign-offs in two lanes, and that form has not
 been run whole. There is no open item (no `tb/pending` or
 `signoff/pending` row).
