@@ -135,6 +135,15 @@ flop can drive an input or take an output directly.
 pin. The release run met every budget, and the clock arrival at the port
 registers was within 10.4 ps of the mean.
 
+Both ends of such a feedthrough count from one reference register, which
+the SDC picks when it is read as the register nearest the mean clock
+arrival. If you time the SDC view in a session of your own, it may pick
+another register than the sign-off did, and a timer that charges the late
+and the early derate on the whole reference latency without removing the
+common part reads the path about 64 ps worse. Read so at SS, ``rst_n`` to
+``s_axis_tready`` gave +5.6 ps on release 1.0 and -2.4 ps on release 1.2,
+where the sign-off gives +66.2 and +61.4 ps (:doc:`../runs/r18_release_1_2_signoff`).
+
 South edge
 ----------
 

@@ -153,6 +153,14 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - as runs 13, 15 and 16 (the same ``final.def``)
+   * - :doc:`r18_release_1_2_signoff`
+     - whole sign-off of the three layouts from a clean checkout in one ``make signoff``, release 1.2; all three pass, the derivative's with ``--release``
+     - +14.9 (derivative), +16.5 (1.0), +16.6 (1.1)
+     - 0
+     - +5.5 (FF), +4.6 (FF), +4.6 (FF)
+     - 0
+     - 0
+     - as runs 13, 15 and 16 (the same ``final.def``)
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed

@@ -12,24 +12,22 @@ grid fed from package bumps.
 
 <img src="runs/r16_layout.png" width="300" alt="Layout of release 1.2, the low-power derivative">
 
-**Status: release 1.2, each layout signed off; the three sign-offs have
-not passed within one `make signoff` run.** Release 1.2 is the low-power
+**Status: release 1.2, signed off.** Release 1.2 is the low-power
 derivative `crozon_low_power`: release 1.1's function with 44 clock gates
 added by a patch in [low_power](low_power/README.rst), implemented from
 synthesis on release 1.0's outline, pins, pin order and bump map, so that it
 takes the released block's place in the chip with the same LEF pins. It
 takes 135.6 mW at peak load against 175.6 mW for releases 1.0 and 1.1 and
-its goal of 145 mW ([power](doc/power.rst), an estimate). `make signoff`
-from a clean checkout of commit 5bbf052 rebuilt releases 1.0 and 1.1
-unchanged and built the derivative; `crozon` and `crozon_bypass` ended in
-`SIGNOFF PASS`, and the project's own checks, views, equivalence checks
-and the lockstep run passed on all three layouts. The derivative's
-sign-off, run beside the other two, was killed for want of memory; run
-again alone on the same build with `--release`, it ended in `SIGNOFF PASS`
-([run 17](runs/r17_release_1_2.rst), [run 16](runs/r16_low_power.rst)).
-`make signoff` now runs the sign-offs in two lanes, and that form has not
-been run whole. There is no open item (no `tb/pending` or
-`signoff/pending` row).
+its goal of 145 mW ([power](doc/power.rst), an estimate). `make signoff
+LP_SIGNOFF_ARGS=--release` from a clean checkout of commit 726e8d7 rebuilt
+releases 1.0 and 1.1 unchanged (the same `synth.v` and `final.def` as run
+15), built the derivative, and ended in `make signoff: every step passed`:
+`SIGNOFF PASS` for `crozon`, `crozon_bypass` and `crozon_low_power` (the
+last as a release run), with the project's own checks, views and
+equivalence checks passing on all three layouts and the lockstep run
+passing ([run 18](runs/r18_release_1_2_signoff.rst); the derivative's
+implementation in [run 16](runs/r16_low_power.rst)). There is no open item
+(no `tb/pending` or `signoff/pending` row).
 
 Release 1.1 stands as before: it adds a bypass bit to each constellation
 descriptor (`DESCn_CONFIG` bit 31, [interface](doc/interface.rst),
@@ -43,7 +41,7 @@ patches and the test cases are locked as release 1.0 and 1.1 have them.
 ## Targets and results
 
 Release 1.0's figures come from run 13, release 1.1's from run 15 and
-release 1.2's from run 17. Figures that rest on the SRAM abstracts or the
+release 1.2's from run 18 (the same layouts as runs 13, 15 and 16). Figures that rest on the SRAM abstracts or the
 stated macro powers are estimates.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 (`crozon_low_power`) | check |
@@ -99,6 +97,12 @@ Open, and stated where they stand:
 - Of release 1.2's saving of 40.0 mW, 30.2 mW is the clock-edge energy
   that the placeholder SRAM views charge, which the real memories may not
   have; the standard cells alone save 9.8 mW ([power](doc/power.rst)).
+- Read back from its hand-off views at SS in a session of its own, the
+  derivative's feedthrough from `rst_n` to `s_axis_tready` shows -2.4 ps
+  (release 1.0: +5.6 ps), where the sign-off gives +61.4 ps. The read-back
+  picks another reference register for the port budgets and charges the
+  derate on its whole clock latency twice
+  ([run 18](runs/r18_release_1_2_signoff.rst)).
 - The lockstep run leaves out `bist_faults`, whose fault model picks a
   macro by a part of its path that both copies share.
 
@@ -136,7 +140,9 @@ minutes each on four threads) in two lanes side by side, release 1.0 and
 then the derivative in one and the ECO in the other. Each sign-off holds
 about 9 GB for its whole run and peaks near 15 GB, so the three at once
 went past this machine's 47 GB, and the derivative's was killed for want of
-memory ([run 17](runs/r17_release_1_2.rst)). Beside each sign-off, on its
+memory ([run 17](runs/r17_release_1_2.rst)). In two lanes the whole run
+took 146 minutes here ([run 18](runs/r18_release_1_2_signoff.rst)). Beside
+each sign-off, on its
 own layout, it runs:
 
 - the project's own checks (`make own-checks`, `make eco-checks`,
