@@ -49,6 +49,11 @@ set_reset_inputs {rst_n lite_rst_n}
 read_rtl -top $top {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
+# Add the layout's own margin, where the constraints folder holds one
+if {[info exists ::env(SYNTH_MARGIN)] && $::env(SYNTH_MARGIN) ne ""} {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_MARGIN)
+}
+
 synthesize -stages $out/stages
 report_results > $out/synth.rpt
 report_cell_usage -flat > $out/synth_cells.rpt

@@ -3,8 +3,10 @@
 
 THREADS ?= 4
 
-# Synthesis: $(SYNTH) OUT_FOLDER TOP SDC RTL_FILES...
-SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
+# Synthesis: $(SYNTH) OUT_FOLDER TOP SDC RTL_FILES..., with SYNTH_MARGIN
+# naming a second constraints file that synthesis alone reads, if any
+SYNTH_MARGIN ?=
+SYNTH = THREADS=$(THREADS) SYNTH_MARGIN=$(SYNTH_MARGIN) gatesyn tools/synth.tcl
 
 # Summary of a synthesis run: LOG REPORT. FLOW-040 is the message that
 # names a clock relaxed to reach timing.
