@@ -11,7 +11,10 @@ FLOW_HOME ?= /opt/orfs/flow
 # in SOURCED_SETTINGS so that they count among every stage's inputs.
 SETTINGS ?= flow/$(BLOCK)
 SOURCED_SETTINGS ?=
-export BLOCK SETTINGS FLOW_HOME
+
+# Constraints folder of the layout, holding func.sdc and shift.sdc
+CONSTRAINTS ?= constraints
+export BLOCK SETTINGS FLOW_HOME CONSTRAINTS
 
 RTL := $(shell tclsh scripts/design_value.tcl files)
 SETUP := $(SETTINGS)/setup.tcl $(SOURCED_SETTINGS)
@@ -34,29 +37,40 @@ endef
 
 # Pin order and bump map, both committed
 # They belong to the block's own settings, which a derivative points at.
+# Each is committed with the digest of the inputs it was made from, and is
+# made again only when that digest changes, so that a fresh checkout,
+# whose files all bear the time of the checkout, builds from them as
+# committed.
 PIN_ORDER := flow/$(BLOCK)/pin_order.tcl
+PIN_ORDER_INPUTS := rtl/$(BLOCK).sv flow/pin_order.tcl
 BUMP_TABLE := flow/$(BLOCK)/bumps.csv
+BUMP_INPUTS := $(SETUP) flow/bump_map.tcl
+
 pin-order: $(PIN_ORDER)
-$(PIN_ORDER): rtl/$(BLOCK).sv flow/pin_order.tcl
-	tclsh flow/pin_order.tcl $< $@
+$(PIN_ORDER): FORCE
+	@sha256sum $(PIN_ORDER_INPUTS) | cmp -s - $(basename $@).sha256 || { \
+		tclsh flow/pin_order.tcl rtl/$(BLOCK).sv $@ && sha256sum $(PIN_ORDER_INPUTS) > $(basename $@).sha256; }
 
 bumps: $(BUMP_TABLE)
-$(BUMP_TABLE) signoff/$(BLOCK).sources.toml &: $(SETUP) flow/bump_map.tcl
-	tclsh flow/bump_map.tcl $(BUMP_TABLE) signoff/$(BLOCK).sources.toml
+$(BUMP_TABLE): FORCE
+	@sha256sum $(BUMP_INPUTS) | cmp -s - $(basename $@).sha256 || { \
+		tclsh flow/bump_map.tcl $@ signoff/$(BLOCK).sources.toml && sha256sum $(BUMP_INPUTS) > $(basename $@).sha256; }
 
 # Synthesis
-SYNTH_INPUTS := design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+# A constraints folder can add a margin that synthesis alone reads.
+SYNTH_MARGIN := $(wildcard $(CONSTRAINTS)/synthesis.sdc)
+SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS)/func.sdc $(SYNTH_MARGIN) tools/synth.tcl tools/tools.mk
 $(OUT)/synth.digest: FORCE $(SYNTH_INPUTS)
 	$(call digest,$(SYNTH_INPUTS))
 
 synth: $(OUT)/synth.v
 $(OUT)/synth.v: $(OUT)/synth.digest
 	@echo "synth: $(words $(RTL)) RTL files"
-	$(SYNTH) $(OUT) $(BLOCK) constraints/func.sdc $(RTL) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; exit 1)
+	$(SYNTH) $(OUT) $(BLOCK) $(CONSTRAINTS)/func.sdc $(RTL) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(OUT)/synth.log $(OUT)/synth.rpt
 
 # Floorplan, power grid and scan flops
-FLOORPLAN_INPUTS := $(OUT)/synth.v constraints/func.sdc flow/views.tcl flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := $(OUT)/synth.v $(CONSTRAINTS)/func.sdc flow/views.tcl flow/checks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	$(SETUP) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(SETTINGS)/pin_order.tcl $(SETTINGS)/bumps.csv
 $(OUT)/floorplan.digest: FORCE $(FLOORPLAN_INPUTS)
 	$(call digest,$(FLOORPLAN_INPUTS))
@@ -67,7 +81,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.digest
 	@grep "^floorplan:\|^scan_swap:\|^Design area" $(OUT)/floorplan.log
 
 # Global placement, scan stitching and repair
-PLACE_INPUTS := $(OUT)/floorplan.odb constraints/func.sdc flow/views.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(OUT)/floorplan.odb $(CONSTRAINTS)/func.sdc flow/views.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
 	flow/report.tcl $(SETUP)
 $(OUT)/place.digest: FORCE $(PLACE_INPUTS)
 	$(call digest,$(PLACE_INPUTS))
@@ -89,6 +103,7 @@ include flow/views.mk
 ifeq ($(OUT),build/$(BLOCK))
 include eco/eco.mk
 include low_power/low_power.mk
+include fast/fast.mk
 endif
 
 # Equivalence of the placed netlist with the RTL

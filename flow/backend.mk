@@ -7,7 +7,7 @@
 # The place-and-route tool's own settings, sourced by every stage below
 PNR_SETTINGS ?= tools/pnr_settings.tcl
 STAGE_ENV = OUT=$(OUT) THREADS=$(THREADS) PNR_SETTINGS=$(PNR_SETTINGS)
-BACKEND_INPUTS := constraints/func.sdc $(SETUP) $(SETTINGS)/clock.tcl flow/checks.tcl flow/report.tcl \
+BACKEND_INPUTS := $(CONSTRAINTS)/func.sdc $(SETUP) $(SETTINGS)/clock.tcl flow/checks.tcl flow/report.tcl \
 	scripts/corner_views.tcl scripts/backend.tcl $(PNR_SETTINGS)
 
 # Clock tree, timing repair and legal placement

@@ -8,7 +8,7 @@ source $::env(SETTINGS)/clock.tcl
 set out $::env(OUT)
 
 read_db $out/place.odb
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 source $platform/setRC.tcl
 source $::env(PNR_SETTINGS)
 set_dont_use $dont_use
@@ -261,7 +261,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which the
 # constraints read once the tree stands.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -311,7 +311,14 @@ set_dont_touch $scan_cells
 puts [format "cts: scan_en delayed by %d cells, hold %.1f ps at its worst end" $count $slack]
 
 # Repair setup, then hold with a margin at both corners
+# The feed-throughs that the settings name stand as setup repair leaves
+# them, since hold repair would pad them for a hold that the sign-off
+# does not ask.
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists feedthroughs]} {
+    set kept [keep_feedthroughs $feedthroughs]
+    puts "cts: [llength $kept] feed-through cells kept, [join $kept {, }]"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -8,7 +8,7 @@ set out $::env(OUT)
 
 read_db $out/eco.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

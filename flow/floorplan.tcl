@@ -6,7 +6,7 @@ set out $::env(OUT)
 
 read_verilog $::env(NETLIST)
 link_design $::env(BLOCK)
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 

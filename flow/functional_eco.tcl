@@ -12,7 +12,7 @@ interp recursionlimit {} 20000
 
 read_db $base/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(PNR_SETTINGS)

@@ -5,7 +5,7 @@ source flow/checks.tcl
 set out $::env(OUT)
 
 read_db $out/floorplan.odb
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers

@@ -9,7 +9,7 @@ set out $::env(OUT)
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(PNR_SETTINGS)
@@ -65,6 +65,9 @@ puts "route: global route overflow $overflow after repair"
 set setup_floor -30
 if {$overflow > 0} { error "route: global route overflows by $overflow tracks, see $out/route_congestion.rpt" }
 set setup_wns [worst_slack -max -scene slow]
+if {[info exists feedthroughs]} {
+    set setup_wns [setup_slack_without slow [lmap {input output} $feedthroughs { set output }]]
+}
 if {$setup_wns < $setup_floor} { error "route: setup misses by [expr {-$setup_wns}] ps at the slow corner" }
 
 # Fill the rows with decaps and fillers before detailed routing

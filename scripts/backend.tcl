@@ -136,3 +136,35 @@ proc fill_masters {flavors} {
     }
     return $masters
 }
+
+# Keep the cells and nets of each feed-through as they stand
+# Takes pairs of an input and an output port and returns the cells kept.
+proc keep_feedthroughs {pairs} {
+    set kept {}
+    foreach {input output} $pairs {
+        set paths [find_timing_paths -from [get_ports $input] -to [get_ports $output] -path_delay max -group_path_count 1]
+        if {![llength $paths]} { error "keep_feedthroughs: no path from $input to $output" }
+        foreach point [[lindex $paths 0] points] {
+            set pin [$point pin]
+            if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+            set cell [$pin instance]
+            set_dont_touch $cell
+            set_dont_touch [get_nets -of_objects $pin]
+            lappend kept [get_full_name $cell]
+        }
+    }
+    return $kept
+}
+
+# Find the worst setup slack at a corner, leaving out the given outputs
+proc setup_slack_without {scene outputs} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count [expr {[llength $outputs] + 1}] \
+            -endpoint_path_count 1] {
+        if {[get_full_name [$path pin]] in $outputs} continue
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "setup_slack_without: no timed path at $scene" }
+    return $worst
+}

@@ -93,7 +93,7 @@ utilization:
 # the modes' constraints, such as one with too low a slew limit, which must
 # fail.
 CLOCK_DB ?= $(CHECK_DB)
-CLOCK_SDC ?= constraints
+CLOCK_SDC ?= $(CONSTRAINTS)
 CLOCK_CORNERS := SS TT FF
 clock_results = $(foreach mode,$(1),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).txt))
 

@@ -66,7 +66,7 @@ run_check IR_125 {
 
     read_db $db
     puts "ir_125: reading $db"
-    read_sdc constraints/func.sdc
+    read_sdc $::env(CONSTRAINTS)/func.sdc
     source $platform/setRC.tcl
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

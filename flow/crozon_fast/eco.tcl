@@ -1,0 +1,3 @@
+# Crozon-CPR speed grade ECO fixes
+
+source flow/crozon_low_power/eco.tcl

@@ -1,0 +1,3 @@
+# Crozon-CPR speed grade power grid
+
+source flow/crozon_low_power/pdn.tcl
