@@ -23,8 +23,9 @@ and IR figures are those of release 1.0 within their rounding
 (:doc:`../runs/r14_bypass_eco`). Take the release 1.1 views from
 ``build/crozon_bypass/views/``, which ``make eco-views`` writes with the
 same names as release 1.0's in ``build/crozon/views/``. The netlist, SPEF,
-GDS, Liberty models and scan chain table change; the LEF abstract and the
-SDC do not. Five ``clk`` flops join the scan chains, one each in chains 5
+GDS, Liberty models and scan chain table change, and the mean clock
+arrival in the SDC views moves by 0.2 ps at most. The LEF abstract does not
+change. Five ``clk`` flops join the scan chains, one each in chains 5
 and 8 to 11, which then hold 1,045 flops.
 
 Release 1.2
@@ -38,9 +39,10 @@ ports, pins, pin order and outline equal to release 1.0's, so a floorplan
 built for release 1.0 takes it with the same LEF pins. Everything inside
 the outline is laid out anew. Take its views from
 ``build/crozon_low_power/views/``, which ``make lp-views`` writes with the
-same names as release 1.0's. The netlist, SPEF, GDS, Liberty models and scan
-chain table change: chains 0 to 4 hold 1,045 ``clk`` flops, chains 5 to 14
-hold 1,044, and chain 15 the 1,276 ``lite_clk`` flops. The block takes
+same names as release 1.0's. The netlist, SPEF, GDS, Liberty models, scan
+chain table and the mean clock arrival in the SDC views change. Chains 0 to
+4 hold 1,045 ``clk`` flops, chains 5 to 14 hold 1,044, and chain 15 the
+1,276 ``lite_clk`` flops. The block takes
 135.6 mW at peak load against 175.6 mW (an estimate), and its supply
 current falls in proportion; the bumps and the grid are release 1.0's.
 
@@ -135,14 +137,91 @@ flop can drive an input or take an output directly.
 pin. The release run met every budget, and the clock arrival at the port
 registers was within 10.4 ps of the mean.
 
-Both ends of such a feedthrough count from one reference register, which
-the SDC picks when it is read as the register nearest the mean clock
-arrival. If you time the SDC view in a session of your own, it may pick
-another register than the sign-off did, and a timer that charges the late
-and the early derate on the whole reference latency without removing the
-common part reads the path about 64 ps worse. Read so at SS, ``rst_n`` to
-``s_axis_tready`` gave +5.6 ps on release 1.0 and -2.4 ps on release 1.2,
-where the sign-off gives +66.2 and +61.4 ps (:doc:`../runs/r18_release_1_2_signoff`).
+In the block's own SDC both ends of such a feedthrough count from one
+reference register, which the timer reading it picks near the mean clock
+arrival. The sign-off removes the latency of that register from both ends,
+but a timer without common-path credit charges the late and the early
+derate on it, about 63 ps at SS on release 1.2. The SDC views therefore
+hold the mean as a number (Hand-off views), and the feedthrough reads back
+as in the sign-off with any timer.
+
+Hand-off views
+--------------
+
+Each layout's views are written into its own folder, such as
+``build/crozon/views/`` for release 1.0, by ``make views``.
+
+.. table:: Hand-off views
+
+   ============================================ ===========================================
+   file                                         contents
+   ============================================ ===========================================
+   ``crozon.gds``, ``crozon_gds.txt``           layout, and a note of the SRAM cells in it
+   ``crozon.lef``                               abstract
+   ``crozon.v``, ``crozon_scan_chains.txt``     scan-inserted netlist and its scan chains
+   ``crozon_max.spef``, ``crozon_min.spef``     parasitics at the slow and fast corners
+   ``crozon_slow.lib``, ``crozon_fast.lib``     timing models in functional mode
+   ``crozon_func_slow.sdc``,                    constraints of each mode at each corner
+   ``crozon_func_fast.sdc``,
+   ``crozon_shift_slow.sdc``,
+   ``crozon_shift_fast.sdc``
+   ============================================ ===========================================
+
+The SDC views source no other file and name no register. Every port delay
+counts from the clock edge at the pin and includes the mean clock arrival
+at the registers of that layout, mode and corner, which the head of each
+file gives. An input budget B is written as B plus the mean, and an output
+budget B as B less the mean, which can make an output delay negative. You
+must time each corner with its own view, because the mean differs between
+corners and modes.
+
+.. table:: Mean clock arrival written into the SDC views
+
+   ============ ============ ============ ============ ============ ============
+   layout       clock        func, slow   func, fast   shift, slow  shift, fast
+   ============ ============ ============ ============ ============ ============
+   release 1.0  ``clk``      384.6 ps     244.1 ps     388.7 ps     246.2 ps
+   release 1.0  ``lite_clk`` 392.8 ps     241.1 ps     397.2 ps     243.3 ps
+   release 1.2  ``clk``      401.1 ps     250.8 ps     405.2 ps     252.9 ps
+   release 1.2  ``lite_clk`` 398.2 ps     242.5 ps     402.6 ps     244.7 ps
+   ============ ============ ============ ============ ============ ============
+
+``make views-check`` reads the netlist and SPEF back with each corner's own
+SDC view in the place-and-route tool, and fails when a port path (input to
+register, register to output or input to output) has negative setup or
+hold slack. The figures below were measured on the layouts of release 1.0
+and 1.2 rebuilt today, in functional mode, against the sign-off of the same
+layouts. Every port path is met in both, and ``rst_n`` to
+``s_axis_tready`` agrees within 1.2 ps.
+
+.. table:: Port paths read back from the views, functional mode
+
+   =========== ====== ====== ================================ ========== ==========
+   layout      corner check  paths                            read-back  sign-off
+   =========== ====== ====== ================================ ========== ==========
+   release 1.0 SS     setup  ``rst_n`` to ``s_axis_tready``   +65.0 ps   +66.2 ps
+   release 1.0 SS     setup  worst of every port path         +42.1 ps   +16.5 ps
+   release 1.0 SS     hold   worst of every port path         +56.6 ps   +27.9 ps
+   release 1.0 FF     setup  worst of every port path         +112.7 ps  +113.2 ps
+   release 1.0 FF     hold   worst of every port path         +24.2 ps   +7.6 ps
+   release 1.2 SS     setup  ``rst_n`` to ``s_axis_tready``   +61.1 ps   +61.4 ps
+   release 1.2 SS     setup  worst of every port path         +45.4 ps   +14.9 ps
+   release 1.2 SS     hold   worst of every port path         +72.8 ps   +39.9 ps
+   release 1.2 FF     setup  worst of every port path         +110.5 ps  +110.5 ps
+   release 1.2 FF     hold   worst of every port path         +29.4 ps   +10.4 ps
+   =========== ====== ====== ================================ ========== ==========
+
+Port paths through a register read back differently from the sign-off,
+because the sign-off charges the derates on its reference register's
+latency and credits the clock path that this register shares with the
+path's own, where a view can hold only the mean. The sign-off's worst
+input-to-register paths read back 26 to 34 ps higher at SS and 17 to 19 ps
+higher at FF (``rst_n`` to the clock gate enable of ``u_output.g_entry[7]``
+on release 1.2 gives +45.4 ps against +14.9 ps). The register-to-output
+paths read back from 43 ps lower to 1 ps higher than in the sign-off. The
+sign-off's figures are the ones that the block is held to. The Liberty
+models are timed from their clock pins and relate every arc to a port, so
+they name no register either.
 
 South edge
 ----------

@@ -43,3 +43,8 @@ proc write_port_slacks {file} {
     close $stream
     return $count
 }
+
+# Tell a timed slack from INF, which marks a port without paths
+proc finite {slack} {
+    expr {[string is double -strict $slack] && ![string match -nocase *inf* $slack] && ![string match -nocase *nan* $slack]}
+}

@@ -3,11 +3,6 @@
 source scripts/check_common.tcl
 source scripts/readback_common.tcl
 
-# Tell a timed slack from INF, which marks a port without paths
-proc finite {slack} {
-    expr {[string is double -strict $slack] && ![string match -nocase *inf* $slack] && ![string match -nocase *nan* $slack]}
-}
-
 run_check READBACK_LIBERTY {
     set corner $::env(CORNER)
     set liberty [input_file LIBERTY]

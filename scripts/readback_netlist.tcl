@@ -39,8 +39,12 @@ run_check READBACK_NETLIST {
     if {[llength $missing]} { fail "[llength $missing] loaded nets have no parasitics, such as [lrange $missing 0 2]" }
     puts "readback_netlist: read $spef, $open open outputs without parasitics"
 
-    # Read the constraints as the block is timed
-    set ::clock_tree_built 1
+    # Read the constraints as an integrator would
+    # The view must time without the sign-off's procedures, and it names no
+    # reference register.
+    if {[regexp -line {^\s*(source\s|[^#\s].*(at_mean_arrival|mean_clock_arrival|reference_pin|/opt/signoff)).*$} [read_file $sdc] line]} {
+        fail "[file tail $sdc] needs the sign-off's procedures: [string trim $line]"
+    }
     read_constraints $sdc
     set_propagated_clock [all_clocks]
     with_output_to_variable text { check_setup -unconstrained_endpoints }
@@ -50,6 +54,41 @@ run_check READBACK_NETLIST {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     if {![string is double -strict $setup] || ![string is double -strict $hold]} { fail "no timed path in $mode at $corner" }
-    pass [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+    puts [format "readback_netlist: %s %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
         $corner $mode $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+
+    # Find the worst port path on each side
+    write_port_slacks [output_file PORT_SLACKS]
+    set worst {}
+    set timed {setup 0 hold 0}
+    set negative {setup 0 hold 0}
+    foreach line [split [string trim [read_file $::env(PORT_SLACKS)]] \n] {
+        lassign $line name port_setup port_hold
+        foreach side {setup hold} slack [list $port_setup $port_hold] {
+            if {![finite $slack]} continue
+            dict incr timed $side
+            if {$slack < 0} { dict incr negative $side }
+            if {![dict exists $worst $side] || $slack < [lindex [dict get $worst $side] 0]} { dict set worst $side [list $slack $name] }
+        }
+    }
+    foreach side {setup hold} {
+        if {![dict get $timed $side]} { fail "no port path is timed for $side in $mode at $corner" }
+    }
+    set summary {}
+    foreach side {setup hold} delay {max min} {
+        lassign [dict get $worst $side] slack name
+        set path [lindex [find_timing_paths -through [get_ports [timer_name $name]] -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} { fail "no $side path through $name" }
+        lappend summary [format "%s %.1f ps from %s to %s" $side [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    set summary "$corner $mode: worst port paths [join $summary {, }]; [dict get $timed setup] ports timed for setup, [dict get $timed hold] for hold"
+    puts "readback_netlist: $summary"
+
+    # Judge the port paths
+    if {[dict get $negative setup] || [dict get $negative hold]} {
+        fail "[dict get $negative setup] ports with negative setup slack and [dict get $negative hold] with negative hold slack, $summary"
+    }
+    pass $summary
 }

@@ -97,12 +97,6 @@ Open, and stated where they stand:
 - Of release 1.2's saving of 40.0 mW, 30.2 mW is the clock-edge energy
   that the placeholder SRAM views charge, which the real memories may not
   have; the standard cells alone save 9.8 mW ([power](doc/power.rst)).
-- Read back from its hand-off views at SS in a session of its own, the
-  derivative's feedthrough from `rst_n` to `s_axis_tready` shows -2.4 ps
-  (release 1.0: +5.6 ps), where the sign-off gives +61.4 ps. The read-back
-  picks another reference register for the port budgets and charges the
-  derate on its whole clock latency twice
-  ([run 18](runs/r18_release_1_2_signoff.rst)).
 - The lockstep run leaves out `bist_faults`, whose fault model picks a
   macro by a part of its path that both copies share.
 
@@ -153,9 +147,15 @@ own layout, it runs:
 - the hand-off views and their read-back (`make views-check`,
   `make eco-views`, `make lp-views`): GDS, LEF abstract, Liberty models at
   the slow and fast corners, the scan-inserted netlist with its scan chain
-  table, SPEF and the SDC of both modes, in `build/crozon/views/`,
+  table, SPEF and the SDC of each mode at each corner, in `build/crozon/views/`,
   `build/crozon_bypass/views/` and `build/crozon_low_power/views/`
-  (`make views` writes all three);
+  (`make views` writes all three). The SDC views need no other file and
+  count every port delay from the clock pin with the layout's mean clock
+  arrival written in, and the read-back fails on any port path with negative
+  slack. Measured on the layouts of release 1.0 and 1.2 rebuilt today, every
+  port path reads back met, and `rst_n` to `s_axis_tready` gives +65.0 and
+  +61.1 ps at SS against the sign-off's +66.2 and +61.4 ps
+  ([integration notes](doc/integration.rst), Hand-off views);
 - for release 1.0, the generated pages (`make docs`, `make ir-page`): the
   [pin order](doc/pin_order.rst), the [bump map](doc/bump_map.rst) and the
   [IR analysis](doc/ir_analysis.rst), checked against the layout as they are
