@@ -128,15 +128,17 @@ include scripts/bist.mk
 include scripts/docs.mk
 
 # Whole sign-off from a clean checkout: the released layout to GDS, the
-# functional ECO on it and the low-power derivative from synthesis, then the
-# sign-off command on the three layouts, each with the project's own checks,
-# the hand-off views and their read-back beside it, all run even when one
-# fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS and LP_SIGNOFF_ARGS can add options
-# such as --record or --release, and RUN_RECORD names the run record that
-# the IR page's figures belong to.
+# functional ECO on it, and the low-power derivative and the speed grade
+# from synthesis, then the sign-off command on the four layouts, each with
+# the project's own checks, the hand-off views and their read-back beside
+# it, all run even when one fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS,
+# LP_SIGNOFF_ARGS and FAST_SIGNOFF_ARGS can add options such as --record or
+# --release, and RUN_RECORD names the run record that the IR page's figures
+# belong to.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
+FAST_SIGNOFF_ARGS ?=
 RUN_RECORD ?= r13_release
 ECO_CHECKS := build/checks_$(ECO)
 # The ECO's checks take the ECO's files through the checks' own variables.
@@ -145,13 +147,14 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_R
 	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
 
 # The sign-offs run in two lanes of four threads each: the released layout
-# and then the derivative in one, the ECO in the other. Each sign-off holds
-# about 9 GB for its whole run and peaks near 15 GB, so three side by side
-# went past the machine's 47 GB, and the derivative's was killed for want of
-# memory (run 17).
-SIGNOFF_LANES := "released low_power" "bypass"
-.PHONY: signoff-released signoff-bypass signoff-low_power
-signoff: finish eco-finish lp-finish
+# and then the derivative in one, the ECO and then the speed grade in the
+# other. Each sign-off holds about 9 GB for its whole run and peaks near
+# 15 GB, so three side by side went past the machine's 47 GB, and the
+# derivative's was killed for want of memory (run 17).
+SIGNOFF_LANES := "released low_power" "bypass fast"
+SIGNOFF_PARTS := released bypass low_power fast
+.PHONY: signoff-released signoff-bypass signoff-low_power signoff-fast
+signoff: finish eco-finish lp-finish fast-finish
 	@status=0; mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
 	for lane in $(SIGNOFF_LANES); do \
 		( for part in $$lane; do \
@@ -161,7 +164,7 @@ signoff: finish eco-finish lp-finish
 		done ) & \
 	done; \
 	wait; \
-	for part in released bypass low_power; do \
+	for part in $(SIGNOFF_PARTS); do \
 		grep "^SIGNOFF \|OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP \|^make signoff-" build/logs/signoff_$$part.log; \
 		test "$$(cat build/logs/signoff_$$part.status 2>/dev/null)" = 0 || { status=1; echo "make signoff: a step of $$part failed"; }; \
 	done; \
@@ -169,7 +172,7 @@ signoff: finish eco-finish lp-finish
 	exit $$status
 
 # Each layout's sign-off, with its own checks beside it
-# The released layout's views are written alone here, since the other two
+# The released layout's views are written alone here, since the other
 # parts write their own at the same time.
 signoff-released:
 	@status=0; \
@@ -199,6 +202,15 @@ signoff-low_power:
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP " build/logs/own_low_power.log; \
 	exit $$status
 
+signoff-fast:
+	@status=0; \
+	( $(MAKE) --no-print-directory fast-checks && $(MAKE) --no-print-directory fast-views fast-equiv fast-picture ) \
+		> build/logs/own_fast.log 2>&1 & own=$$!; \
+	signoff run $(FAST_CONFIG) -j 4 $(FAST_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-fast: a step of build/logs/own_fast.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_fast.log; \
+	exit $$status
+
 # The project's own checks and the hand-off views on the ECO's layout
 # make views writes the ECO's and the derivative's views beside the
 # released ones.
@@ -214,7 +226,7 @@ eco-view-files: eco-finish
 
 ifeq ($(VIEW_OUT),build/$(BLOCK))
 ifndef VIEWS_ALONE
-views: eco-view-files lp-view-files
+views: eco-view-files lp-view-files fast-view-files
 endif
 endif
 

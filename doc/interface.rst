@@ -25,6 +25,13 @@ Clocks and resets
 The two clocks are synchronous, so every path between them is timed and no
 synchronizer is needed.
 
+Release 1.3, the speed grade ``crozon_fast``, takes ``clk`` at up to
+1.1 GHz (909 ps) and ``lite_clk`` at up to 550 MHz (1,818 ps), still divided
+by two from ``clk`` with rising edges aligned, for a top symbol rate of
+550 Mbaud. Its ports, registers and behaviour in cycles are release 1.2's.
+No latency, turnaround or frame figure in cycles changes, and each reset's
+minimum length stays the same number of cycles.
+
 Symbol input
 ------------
 

@@ -44,10 +44,22 @@ remove_fillers
 global_route -start_incremental
 
 # Apply the fixes
-if {$eco_repair_setup && [worst_slack -max] < 0} {
+# Slew is repaired first where the settings keep a margin under the limits.
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+}
+# The feed-throughs that the settings name are left out of the decision.
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+if {[info exists feedthroughs]} {
+    set outputs [lmap {input output} $feedthroughs { set output }]
+    set setup_wns [slack_without max {slow fast} $outputs]
+    set hold_wns [slack_without min {slow fast} $outputs]
+}
+if {$eco_repair_setup && $setup_wns < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 }
-if {$eco_repair_hold && [worst_slack -min] < 0} {
+if {$eco_repair_hold && $hold_wns < 0} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 }
 set index 0

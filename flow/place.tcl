@@ -22,6 +22,26 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design -case_ports
 
+# Move the flops left on the scan_en port net behind its first buffer
+# Repair can leave the scan enables of a few flops on the port net itself.
+# Where the settings ask, the port drives buffers alone.
+set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_buffers {}
+set scan_flops {}
+foreach term [$scan_port_net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} { lappend scan_buffers $term } else { lappend scan_flops $term }
+}
+if {[info exists scan_port_buffers_only] && $scan_port_buffers_only && [llength $scan_flops] && [llength $scan_buffers]} {
+    set first [lindex [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $scan_buffers] 0]
+    set buffer_net [[[$first getInst] findITerm Y] getNet]
+    foreach term $scan_flops {
+        $term disconnect
+        $term connect $buffer_net
+    }
+    puts "place: [llength $scan_flops] scan enables moved from the scan_en port net behind [[$first getInst] getName]"
+}
+
 # Legalize without the channel blockages
 # The legalizer takes a partial blockage as a full one and would empty the
 # channels, so they serve global placement alone.

@@ -66,7 +66,7 @@ set setup_floor -30
 if {$overflow > 0} { error "route: global route overflows by $overflow tracks, see $out/route_congestion.rpt" }
 set setup_wns [worst_slack -max -scene slow]
 if {[info exists feedthroughs]} {
-    set setup_wns [setup_slack_without slow [lmap {input output} $feedthroughs { set output }]]
+    set setup_wns [slack_without max slow [lmap {input output} $feedthroughs { set output }]]
 }
 if {$setup_wns < $setup_floor} { error "route: setup misses by [expr {-$setup_wns}] ps at the slow corner" }
 

@@ -156,15 +156,16 @@ proc keep_feedthroughs {pairs} {
     return $kept
 }
 
-# Find the worst setup slack at a corner, leaving out the given outputs
-proc setup_slack_without {scene outputs} {
+# Find the worst slack of a side (max or min) at the given corners,
+# leaving out the given outputs
+proc slack_without {side scenes outputs} {
     set worst ""
-    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count [expr {[llength $outputs] + 1}] \
+    foreach path [find_timing_paths -path_delay $side -scenes $scenes -group_path_count [expr {[llength $outputs] + 1}] \
             -endpoint_path_count 1] {
         if {[get_full_name [$path pin]] in $outputs} continue
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    if {$worst eq ""} { error "setup_slack_without: no timed path at $scene" }
+    if {$worst eq ""} { error "slack_without: no timed $side path at $scenes" }
     return $worst
 }

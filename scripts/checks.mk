@@ -113,8 +113,10 @@ skew-latency: $(call clock_results,func)
 
 # Static IR drop at 1.25 times peak power
 # Peak power comes from the workload's power window, run on the netlist of
-# IR_DB, and the drop is taken at the bumps of BUMPS.
+# IR_DB at the bench's clock (POWER_BENCH_ARGS can give +period_ns), and the
+# drop is taken at the bumps of BUMPS.
 IR_DB ?= $(CHECK_DB)
+POWER_BENCH_ARGS ?=
 BUMPS ?= $(SETTINGS)/bumps.csv
 POWER := $(CHECKS)/power
 
@@ -128,14 +130,14 @@ $(POWER)/netlist.v: $(POWER)/database scripts/write_netlist.tcl
 # Run the workload on the netlist for its power window, then again to dump it
 $(POWER)/window.txt: $(POWER)/netlist.v $(CELL_MODELS) $(MACRO_MODELS) tb/crozon_tb.sv
 	$(call file_list,$(POWER)/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(POWER)/netlist.v tb/crozon_tb.sv)
-	$(RUN_CHECK) BENCH $(POWER)/workload.log $(SIM_NETLIST) -f $(POWER)/files.f --top crozon_tb --seed 1 +test=workload \
+	$(RUN_CHECK) BENCH $(POWER)/workload.log $(SIM_NETLIST) -f $(POWER)/files.f --top crozon_tb --seed 1 +test=workload $(POWER_BENCH_ARGS) \
 		|| (echo "IR_125 FAIL the workload does not pass on $(POWER)/netlist.v"; exit 1)
 	awk '$$1 == "FIGURE" && $$2 ~ /^peak_(from|to)_ns$$/ { print $$2, $$3 }' $(POWER)/workload.log > $@
 	@test $$(wc -l < $@) -eq 2 || (rm -f $@; echo "IR_125 FAIL the workload gave no power window"; exit 1)
 
 $(POWER)/workload.vcd: $(POWER)/window.txt scripts/power_window.sv
 	$(RUN_CHECK) POWER_WINDOW $(POWER)/dump.log $(SIM_NETLIST) -f $(POWER)/files.f scripts/power_window.sv \
-		--top crozon_tb --seed 1 +test=workload \
+		--top crozon_tb --seed 1 +test=workload $(POWER_BENCH_ARGS) \
 		+power_from_ns=$$(awk '$$1 == "peak_from_ns" { print $$2 }' $<) +power_to_ns=$$(awk '$$1 == "peak_to_ns" { print $$2 }' $<) \
 		+power_vcd=$@ || (rm -f $@; echo "IR_125 FAIL no activity dump of the power window"; exit 1)
 

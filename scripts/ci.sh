@@ -43,29 +43,46 @@ derivative() {
   check "$results" lp-floorplan make lp-check-floorplan
 }
 
-# Bring the generated pin order and bump map up to date before the streams
-# start, since both read them and a fresh checkout's dates may call for them
+# Speed grade, beside the other two
+# Its RTL is release 1.2's, which the derivative's stream checks, so this
+# stream runs its layout checks alone. It builds only under
+# build/crozon_fast.
+grade() {
+  local results="$1"
+  check "$results" fast-place make fast-place
+  check "$results" fast-early make fast-early
+  check "$results" fast-floorplan make fast-check-floorplan
+}
+
+# Check that the pin order and bump map are as committed before the
+# streams start, since all of them read both
 make --no-print-directory pin-order bumps
 
-# Run both streams, the derivative's into a log that is printed at the end
-rm -f build/logs/ci_released.txt build/logs/ci_derivative.txt
+# Run the three streams, the derivative's and the grade's into logs that
+# are printed at the end
+results="build/logs/ci_released.txt build/logs/ci_derivative.txt build/logs/ci_grade.txt"
+rm -f $results
 derivative build/logs/ci_derivative.txt > build/logs/ci_derivative.log 2>&1 &
-stream=$!
+derivative_stream=$!
+grade build/logs/ci_grade.txt > build/logs/ci_grade.log 2>&1 &
+grade_stream=$!
 released build/logs/ci_released.txt
-wait $stream
+wait $derivative_stream $grade_stream
 echo "=== derivative stream (build/logs/ci_derivative.log)"
 grep "^===" build/logs/ci_derivative.log
+echo "=== grade stream (build/logs/ci_grade.log)"
+grep "^===" build/logs/ci_grade.log
 
 # Count every check; a check that left no verdict counts as failed
-expected=11
-passed=$(cat build/logs/ci_released.txt build/logs/ci_derivative.txt 2>/dev/null | grep -c "^PASS")
-failed=$(cat build/logs/ci_released.txt build/logs/ci_derivative.txt 2>/dev/null | grep -c "^FAIL")
+expected=14
+passed=$(cat $results 2>/dev/null | grep -c "^PASS")
+failed=$(cat $results 2>/dev/null | grep -c "^FAIL")
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) verdicts for $expected checks"
   failed=$((expected - passed))
 fi
 if [ "$failed" -gt 0 ]; then
-  echo "failed: $(cat build/logs/ci_released.txt build/logs/ci_derivative.txt 2>/dev/null | grep "^FAIL" | cut -d' ' -f2 | tr '\n' ' ')"
+  echo "failed: $(cat $results 2>/dev/null | grep "^FAIL" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

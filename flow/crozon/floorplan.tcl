@@ -95,11 +95,13 @@ foreach name {A B C} width [list $channel_a $channel_b $channel_c] {
     set right [expr {min($x + $width - $inset, $core_right - 0.54)}]
 
     # Split the channel into bands, lower still at the corners
+    # The band at the stack join can reach further (join_height).
     set bands [list $channel_bottom $channel_density $core_top]
     if {[dict exists $corner_density $name]} {
         set corner [dict get $corner_density $name]
+        set join [expr {[info exists join_height] ? $join_height : $corner_height}]
         set bands [list $channel_bottom $corner [expr {$channel_bottom + $corner_height}] $channel_density \
-            [expr {$stack_join - $corner_height}] $corner [expr {$stack_join + $corner_height}] $channel_density $core_top]
+            [expr {$stack_join - $join}] $corner [expr {$stack_join + $join}] $channel_density $core_top]
     }
     for {set i 0} {$i + 2 < [llength $bands]} {incr i 2} {
         lassign [lrange $bands $i [expr {$i + 2}]] bottom density top
