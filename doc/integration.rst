@@ -46,6 +46,22 @@ chain table and the mean clock arrival in the SDC views change. Chains 0 to
 135.6 mW at peak load against 175.6 mW (an estimate), and its supply
 current falls in proportion; the bumps and the grid are release 1.0's.
 
+Release 1.3
+-----------
+
+Release 1.3 is the speed grade ``crozon_fast``: release 1.2's function and
+RTL with ``clk`` at up to 1.1 GHz and ``lite_clk`` at up to 550 MHz, for a
+top symbol rate of 550 Mbaud. Its port budgets are the same in picoseconds
+(400, 450 and 1,000 ps, 600 ps on ``lite_rst_n``), so the block's own share
+of each port path shrinks by 91 ps. It is built from synthesis on release
+1.0's outline, pins, pin order and bumps, and the sign-off holds its ports,
+pins, pin order and outline equal to release 1.0's, so a floorplan built
+for release 1.0 takes it with the same LEF pins. Take its views from
+``build/crozon_fast/views/``, which ``make fast-views`` writes with the
+same names as release 1.0's. The LEF abstract is byte-identical to release 1.0's, every other view changes, and
+the scan chains hold the flops of its own placement. Its power at peak load
+is given in :doc:`power`; the bumps and the grid are release 1.0's.
+
 Clocks
 ------
 
@@ -324,7 +340,3 @@ Es/N0 of 24 dB. The block marks such frames with ``m_axis_tuser`` bit 18
 treat them with care. The tail of a frame after its last pilot block follows
 the last segment's slope, so strong phase noise can slip it.
 :doc:`algorithm` (Limits of the method) gives the figures.
-
-The block is not signed off. Run 5 passed every check but DRC, which found
-570 M4.S.2 spacing markers where router wires land on the lowest read-data
-pins of the lower frame-buffer macros, and their cause is open.

@@ -34,12 +34,12 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
+      "period_ns": 0.908,
       "target_ns": 0.909
     },
     {
       "port": "lite_clk",
-      "period_ns": 1.818,
+      "period_ns": 1.816,
       "target_ns": 1.818
     }
   ],

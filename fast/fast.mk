@@ -17,7 +17,7 @@ FAST_SOURCED := $(LP_SOURCED) $(addprefix $(LP_SETTINGS)/,setup.tcl floorplan.tc
 
 FAST_MAKE = $(MAKE) --no-print-directory OUT=$(FAST_OUT) RTL="$(FAST_RTL)" SETTINGS=$(FAST_SETTINGS) \
 	SOURCED_SETTINGS="$(FAST_SOURCED)" CONSTRAINTS=$(FAST_CONSTRAINTS) SIGNOFF_CONFIG=$(FAST_CONFIG) CHECKS=$(FAST_OUT)/checks \
-	PNR_SETTINGS=tools/pnr_settings_fast.tcl POWER_BENCH_ARGS=+period_ns=0.909
+	PNR_SETTINGS=tools/pnr_settings_fast.tcl POWER_BENCH_ARGS=+period_ns=0.908
 
 # Copy the RTL and the bench, and apply the release 1.1 and release 1.2
 # patches and then the grade's own

@@ -161,6 +161,22 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - as runs 13, 15 and 16 (the same ``final.def``)
+   * - :doc:`r19_fast_baseline`
+     - release 1.2's final layout timed with the speed grade's clocks (909 ps), sign-off timing checks only
+     - -76.1 (-29.6 at ``s_axis_tready``)
+     - -17,670
+     - met
+     - --
+     - --
+     - as run 16 (the same ``final.def``)
+   * - :doc:`r20_fast_grade`
+     - speed grade from synthesis to GDS, six attempts; sign-off timing and electrical checks on attempts 3 to 6
+     - +16.3 (sign-off, attempt 4)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - die 57,485 um2, 216,707 instances with fill
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
