@@ -33,6 +33,23 @@ crozon_bypass,setup_slack_ns,0.016552
 crozon_bypass,synth_cells,92510
 crozon_bypass,timed_endpoints,90622
 crozon_bypass,wire_length_um,960983
+crozon_fast,bench_frame_cycles,8565
+crozon_fast,bench_input_stall_cycles,0
+crozon_fast,bench_peak_from_ns,17364
+crozon_fast,bench_peak_to_ns,21273
+crozon_fast,bench_turnaround_cycles,33
+crozon_fast,cell_area_um2,16485.4
+crozon_fast,core_area_um2,55432
+crozon_fast,die_area_um2,57484.9
+crozon_fast,excepted_endpoints,0
+crozon_fast,exceptions,1
+crozon_fast,hold_slack_ns,0.005104
+crozon_fast,period_ns,0.909
+crozon_fast,power_mw,142.654
+crozon_fast,setup_slack_ns,0.016327
+crozon_fast,synth_cells,92314
+crozon_fast,timed_endpoints,90754
+crozon_fast,wire_length_um,988991
 crozon_low_power,bench_frame_cycles,8565
 crozon_low_power,bench_input_stall_cycles,0
 crozon_low_power,bench_peak_from_ns,19123
