@@ -20,6 +20,11 @@ edges. No clock is asynchronous and there is no synchronizer. Events between
 the domains travel as toggle pairs (:doc:`interface`, Events between the
 clocks).
 
+The speed grade ``crozon_fast`` (release 1.3) runs ``clk`` at 909 ps and
+``lite_clk`` at 1,818 ps with the same port budgets in picoseconds, so every
+cycle figure below holds for it unchanged and each port path keeps 91 ps
+less inside the block. Its constraints are in ``constraints/crozon_fast``.
+
 .. table:: Modes
 
    ======= ================= ================= ======================

@@ -151,6 +151,73 @@ frame-buffer read register. The IR figures come from the project's own check
 (``make lp-checks``), which puts the stated macro powers in place of the
 views' and scales every instance to 1.25 times its peak power.
 
+Speed grade
+-----------
+
+Release 1.3, the speed grade ``crozon_fast``, has release 1.2's RTL and
+clock gates and runs ``clk`` at 909 ps. Its power check simulates the
+``workload`` run at the bench's 908 ps clock (run 20), with the same peak
+window in cycles (17,364 to 21,273 ns). There is no power goal for the
+grade. It takes 142.7 mW, 7.0 mW more than release 1.2 at 1.0 GHz. The
+dynamic power rises about with the clock, and the cells that the grade's
+synthesis and repair made faster add to it: 16.8% of its instances are
+SLVT, against 8.3% in release 1.2.
+
+.. table:: Power at peak load by share, release 1.2 at 1.0 GHz and the grade at 1.1 GHz (estimate)
+
+   ====================================== ==================== ====================
+   share                                  ``crozon_low_power`` ``crozon_fast``
+                                          (run 16)             (run 20)
+   ====================================== ==================== ====================
+   macros, stated 8 mW and 2 mW           84.0 mW              84.0 mW
+   macros, what their views charge        3.9 mW               4.2 mW
+   registers                              18.7 mW              21.2 mW
+   other cells                            20.6 mW              24.1 mW
+   clock tree and clock gates             8.4 mW               9.3 mW
+   total                                  135.6 mW             142.7 mW
+   of it leakage                          1.8 mW               1.9 mW
+   SLVT share of instances                8.3%                 16.8%
+   ====================================== ==================== ====================
+
+.. table:: Power at peak load by unit, without the stated macro powers (estimate)
+
+   ============================= ==================== ===============
+   unit                          ``crozon_low_power`` ``crozon_fast``
+   ============================= ==================== ===============
+   demapper lanes                26.8 mW              31.0 mW
+   derotator lanes               7.6 mW               8.8 mW
+   frame buffers (``u_buffer``)  6.9 mW               7.2 mW
+   pass control                  2.0 mW               2.5 mW
+   track estimator               2.3 mW               2.5 mW
+   phase detector                1.9 mW               1.9 mW
+   frame writer                  1.4 mW               1.5 mW
+   output stream                 1.2 mW               1.4 mW
+   AXI4-Lite registers           0.2 mW               0.2 mW
+   the rest                      1.4 mW               1.6 mW
+   total                         51.6 mW              58.7 mW
+   ============================= ==================== ===============
+
+.. table:: Margins at sign-off, release 1.2 at 1.0 GHz and the grade at 1.1 GHz
+
+   ============================== ==================== ====================
+   figure                         ``crozon_low_power`` ``crozon_fast``
+                                  (run 16)             (run 20)
+   ============================== ==================== ====================
+   setup slack at SS, functional  +14.9 ps             +16.3 ps
+   setup slack at FF, functional  +110.5 ps            +42.2 ps
+   hold slack at FF               +5.5 ps              +5.1 ps
+   hold slack at SS               +19.3 ps             +6.4 ps
+   static IR at 1.25 x peak, VDD  1.01%                1.11%
+   static IR at 1.25 x peak, VSS  1.23%                1.30%
+   ============================== ==================== ====================
+
+The grade's worst setup path at both corners is the feed-through from
+``rst_n`` to ``s_axis_tready``, and the worst register path at SS has
++45.5 ps. Its worst hold paths are a scan link at FF and a frame-buffer
+read at SS, where the macros' clock lead is taken from hold. The IR figures
+come from the project's own check (``make fast-checks``) at 1.25 times the
+grade's own peak power, within the 3% per rail that the grade must keep.
+
 Running it
 ----------
 
