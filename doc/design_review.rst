@@ -18,6 +18,10 @@ by reading, and rows 41 to 44 are cases that showed no fault. Bench runs
 are named by their ``+test`` argument in ``tb/crozon_tb.sv``, or in the
 bench as ``eco/bypass/tb.patch`` changes it for release 1.1.
 
+The speed grade of release 1.3 changes no RTL and no pipeline, and what
+its ports do around a reset is release 1.2's (:doc:`../runs/r20_fast_grade`),
+so it adds no rows.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 4 32 8 32 24
