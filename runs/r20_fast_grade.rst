@@ -42,7 +42,7 @@ sign-off's own figures for attempts 3 to 6:
    ======= ========================= ===================== ============ ========== ===========================
    3       +16.1 (``s_axis_tready``) +31.8                 +7.6         --         2 data pins at 215, 216 ps
    4       +16.3                     +51.3                 +5.0         +10.2      pass
-   6       see run 21                                                               
+   6       +16.3                     +45.5                 +5.1         +6.4       pass
    ======= ========================= ===================== ============ ========== ===========================
 
 What each attempt showed

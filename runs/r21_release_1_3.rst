@@ -38,7 +38,7 @@ never fell below 9 GB.
    ==================== ======= ================================================
    ``crozon``           75      SIGNOFF PASS, 29 passed, record compared
    ``crozon_bypass``    84      SIGNOFF PASS, 30 passed, record compared
-   ``crozon_low_power`` 88      SIGNOFF PASS, 30 passed, release: true
+   ``crozon_low_power`` 84      SIGNOFF PASS, 30 passed, release: true
    ``crozon_fast``      --      27 checks passed at 02:30, DRC, mutants, goals
                                 and record still running
    ==================== ======= ================================================

@@ -23,7 +23,7 @@ path was within 14 ps of meeting without derates
 built for its clock, repair, and keeping the reset-gated ready
 feed-throughs out of hold repair ([run 20](runs/r20_fast_grade.rst)).
 `make signoff LP_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release` from a
-clean checkout of commit RUN21_COMMIT rebuilt releases 1.0, 1.1 and 1.2
+clean checkout of commit 7e6669e rebuilt releases 1.0, 1.1 and 1.2
 unchanged (the same `synth.v` and `final.def` as run 18), built the grade,
 gave `SIGNOFF PASS` for `crozon`, `crozon_bypass` and `crozon_low_power`
 (the last as a release run), each with its own checks and views passing.
@@ -75,7 +75,7 @@ the stated macro powers are estimates.
 | SLVT share of instances | <= 32% | 10.6% | 10.6% | 8.3% | 16.8% | own `slvt-share` |
 | square outline, starting utilization | 54% of core less macros | 53.7%, die 239.76 um square (57,485 um2, goal <= 57,500) | unchanged (frozen) | 52.3%, release 1.0's die, pins and pin order (frozen) | 53.7%, release 1.0's die, pins and pin order (frozen) | own `utilization`, sign-off `goals`, `frozen` |
 | static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.01%, VSS 1.23% (estimate) | VDD 1.11%, VSS 1.30% (estimate) | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
-| static IR at peak power | <= 2.4% | 1.30% (estimate) | 1.30% (estimate) | 0.89% (estimate) | see run 21 | sign-off `ir` |
+| static IR at peak power | <= 2.4% | 1.30% (estimate) | 1.30% (estimate) | 0.89% (estimate) | 0.94% (estimate) | sign-off `ir` |
 | longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | 11,345 | 11,345 | bench `throughput` |
 | pass turnaround | <= 60 cycles | 33 | 33 | 33 | 33 | bench |
 | input stall at 500 Mbaud | 0 | 0 | 0 | 0 | 0 | bench `throughput` |
