@@ -178,12 +178,12 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - die 57,485 um2, 216,707 instances with fill
    * - :doc:`r21_release_1_3`
-     - whole sign-off of the four layouts from a clean checkout in one ``make signoff``, release 1.3; 1.0, 1.1 and 1.2 pass (1.2 with ``--release``), the grade's release run passed 27 checks and was still running when recorded
+     - whole sign-off of the four layouts from a clean checkout in one ``make signoff``, release 1.3; all four pass, 1.2 and the grade with ``--release``
      - +16.3 (grade), +14.9, +16.5, +16.6
      - 0
      - +5.1 (FF, grade)
      - 0
-     - 0 (grade: still running)
+     - 0
      - as runs 13, 15, 16 and 20 (the same ``final.def``)
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL

@@ -29,7 +29,10 @@ never fell below 9 GB.
    OWN_CHECKS PASS 8 checks
    VIEWS_CHECK PASS 3 read-backs
    LOCKSTEP PASS 11 runs, 611778 cycles compared with no mismatch, 1 skipped
-   crozon_fast: OWN_CHECKS PASS 8 checks, VIEWS_CHECK PASS 3 read-backs
+   SIGNOFF PASS crozon_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   OWN_CHECKS PASS 8 checks
+   VIEWS_CHECK PASS 3 read-backs
+   make signoff: every step passed
 
 .. table:: Sign-off runs (minutes on four threads, two lanes side by side)
 
@@ -39,16 +42,17 @@ never fell below 9 GB.
    ``crozon``           75      SIGNOFF PASS, 29 passed, record compared
    ``crozon_bypass``    84      SIGNOFF PASS, 30 passed, record compared
    ``crozon_low_power`` 84      SIGNOFF PASS, 30 passed, release: true
-   ``crozon_fast``      --      27 checks passed at 02:30, DRC, mutants, goals
-                                and record still running
+   ``crozon_fast``      85      SIGNOFF PASS, 30 passed, release: true
    ==================== ======= ================================================
 
-The grade's release sign-off had passed, among others, ``lock``,
-``design``, ``bench`` (at the bench's 908 ps clock), ``gatesim``, ``rtl``,
-``equiv``, ``frozen`` (release 1.0's ports, pins, pin order and outline),
-``slack``, ``clocks``, ``electrical``, ``sdc``, ``power``, ``ir``, ``lvs``
-and ``routing`` when this record was written; the rest of the run is not
-recorded here.
+The whole run took 188 minutes. The equivalence checks of the ECO, the
+derivative and the grade against their patched RTL passed, and the
+lockstep run of release 1.1 and the derivative compared 611,778 cycles over
+11 bench runs with no mismatch. The grade's figures equal run 20's sixth
+attempt's: setup +16.3 ps at SS (``rst_n`` to ``s_axis_tready``, +45.5 ps on
+register paths), hold +5.1 ps at FF and +6.4 ps at SS, 142.7 mW at peak
+load, static IR 0.94% at peak power in the sign-off and 1.11% (VDD) and
+1.30% (VSS) at 1.25 times peak in the project's own check, SLVT 16.8%.
 
 The hand-off views of every layout are now written per mode and corner
 with the mean clock arrival as a number, and read back with the read-back

@@ -12,7 +12,7 @@ SRAM macros and its own power grid fed from package bumps.
 
 <img src="runs/r20_layout.png" width="300" alt="Layout of release 1.3, the speed grade">
 
-**Status: release 1.3, sign-off under way.** Release 1.3 is the speed grade
+**Status: release 1.3, signed off.** Release 1.3 is the speed grade
 `crozon_fast`: release 1.2's function and RTL with `clk` at 909 ps
 (1.1 GHz, 550 Mbaud) and `lite_clk` at 1,818 ps, implemented from synthesis
 on release 1.0's outline, pins, pin order and bump map
@@ -25,13 +25,12 @@ feed-throughs out of hold repair ([run 20](runs/r20_fast_grade.rst)).
 `make signoff LP_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release` from a
 clean checkout of commit 7e6669e rebuilt releases 1.0, 1.1 and 1.2
 unchanged (the same `synth.v` and `final.def` as run 18), built the grade,
-gave `SIGNOFF PASS` for `crozon`, `crozon_bypass` and `crozon_low_power`
-(the last as a release run), each with its own checks and views passing.
-The grade's own checks, views and equivalence passed, and its release
-sign-off had passed 27 checks (timing, electrical, power, IR, LVS, bench,
-gatesim and the rest) with DRC, mutants, goals and record still running
-when this was written ([run 21](runs/r21_release_1_3.rst)). There is no
-`tb/pending` or `signoff/pending` row.
+ended in `make signoff: every step passed` after 188 minutes:
+`SIGNOFF PASS` for `crozon`, `crozon_bypass`, `crozon_low_power` and
+`crozon_fast` (the last two as release runs, `release: true`), with the
+project's own checks, views and equivalence checks passing on all four
+layouts and the lockstep run passing ([run 21](runs/r21_release_1_3.rst)).
+There is no open item (no `tb/pending` or `signoff/pending` row).
 
 Release 1.2 stands as before. It is the low-power
 derivative `crozon_low_power`: release 1.1's function with 44 clock gates
@@ -187,7 +186,7 @@ then the derivative in one and the ECO and then the grade in the other.
 Each sign-off holds about 9 GB for its whole run and peaks near 15 GB, so
 three at once went past this machine's 47 GB, and the derivative's was
 killed for want of memory ([run 17](runs/r17_release_1_2.rst)). In two
-lanes the four sign-offs took 75 to 84 minutes each here
+lanes the whole run took 188 minutes here
 ([run 21](runs/r21_release_1_3.rst)). Beside each sign-off, on its own
 layout, it runs:
 
