@@ -123,8 +123,10 @@ Registers
 AXI4-Lite slave on ``lite_clk``: 12-bit byte address, 32-bit data, ``wstrb``
 honoured per byte, no ``prot``. Every response is OKAY. Unmapped addresses
 read as zero and ignore writes. The slave takes one write and one read at a
-time. A write's address and data may arrive in either order. All ready
-outputs are low while ``lite_rst_n`` is low. ``irq`` is a level, high while
+time. A write's address and data may arrive in either order. A read returns
+the registers as they stand in the ``clk`` cycle that ends at the ``lite_clk``
+edge one ``lite_clk`` cycle after its address handshake. All ready outputs
+are low while ``lite_rst_n`` is low. ``irq`` is a level, high while
 any enabled cause is pending.
 
 .. table:: Register map
@@ -169,6 +171,8 @@ any enabled cause is pending.
    7      the frame in process has no pilots
    9:8    descriptor index of the buffered frame
    10     a buffered frame waits
+   11     the frame in process is bypassed (``crozon_fast_metal``
+          only, see Bypass status)
    ====== =====================================================
 
 The counters saturate at 2^32 - 1, are cleared by ``rst_n`` or by the clear
@@ -176,6 +180,10 @@ command, and count in the ``clk`` domain.
 
 Descriptors reset to zero. A descriptor is copied into the core when its
 frame's pass 1 starts, so writing it afterwards changes only later frames.
+``lite_rst_n`` acts on the copy as a write of zero to every descriptor at
+the first ``lite_clk`` edge with ``lite_rst_n`` low: a frame whose copy is
+taken after that edge runs with the reset values, and one whose copy was
+taken at that edge or before keeps the values written.
 
 Bits 30:21 of ``DESCn_CONFIG`` are stored and read back, and have no effect.
 Write them as zero.
@@ -213,9 +221,17 @@ is taken in the ``clk`` cycle after that. At the ports, a write of
                                                     whole frame takes that one
    ================================================ ==========================
 
+The two bounds on an idle core hold where the frame's last word is full,
+that is where its length is a multiple of ten symbols. Where the last word
+holds fewer, as for the longest frame of 11,142 symbols, pass 1 starts one
+cycle later and both bounds move by one: a write accepted at most three
+``clk`` cycles after the last input beat applies, and one accepted four or
+more cycles after it does not.
+
 A frame whose copy has the bit set runs its four estimation passes as
-usual. Its counters, ``STATUS``, ``TURNAROUND_MAX``, output sideband and
-timing are the same as without the bit. Pass 5 derotates every symbol by
+usual. Its counters, ``STATUS`` (bit 11 of ``crozon_fast_metal`` aside),
+``TURNAROUND_MAX``, output sideband and timing are the same as without the
+bit. Pass 5 derotates every symbol by
 phase zero instead of the estimated track, exactly as pass 1 does, so each
 output component is
 
@@ -227,6 +243,52 @@ itself: a component from -1023 to 1024 comes out unchanged, while 2047
 gives 2046 and -2048 gives -2047. :doc:`algorithm` gives the rotation.
 Frames before and after a bypassed frame are corrected as usual, whatever
 their order.
+
+Bypass status
+~~~~~~~~~~~~~
+
+Release 1.4 has two layouts. ``crozon_fast_spares`` is the speed grade with
+spare cells and behaves exactly as release 1.3. ``crozon_fast_metal`` is the
+same layout changed on its metal layers alone, and adds ``STATUS`` bit 11,
+which reads one while a frame is in process and that frame's descriptor
+copy has its bypass bit set. Software can then tell that the frame now
+being recovered will leave the block uncorrected. In every other layout the
+bit is reserved and reads zero.
+
+Bit 11 is bit 6 and the copy's bypass bit, both taken at the same ``clk``
+edge. It therefore never reads one while bit 6 reads zero, and one read of
+``STATUS`` returns both bits from the same ``clk`` cycle. The bypass bit of
+the copy is the one that the frame runs with, which the table of bypass
+writes above decides, so a write of ``DESCn_CONFIG`` after the copy does not
+change bit 11 of the frame in process.
+
+.. table:: ``STATUS`` bit 11 at the edges of a frame
+
+   ================================= ==================================================
+   moment                            bits 6 and 11
+   ================================= ==================================================
+   the cycle pass 1 starts           still those of the frame before, where its bit 6
+                                     has not yet fallen, and zero on an idle core
+   the copy cycle, the next one      zero; both take this frame's values at the edge
+                                     that ends it, bit 11 the copy's bypass bit
+   passes 1 to 5 of the frame        one and the copy's bypass bit, steady
+   the end of pass 5                 both fall at the second ``clk`` edge after pass 5
+                                     ends, while the frame's last beats are still on
+                                     their way to ``m_axis``
+   ``rst_n`` low                     zero from the first ``clk`` edge with ``rst_n``
+                                     low, until a later frame's copy
+   ``lite_rst_n`` low alone          unchanged: a frame in process keeps its copy
+   ================================= ==================================================
+
+Pass 5 ends in the cycle in which it issues the frame's last group, or,
+where the frame has an odd number of groups, in the cycle after it, which
+issues the pad group that fills the last word. With ``m_axis_tready`` held
+high, bits 6 and 11 fall 13 ``clk`` cycles before the ``tlast`` beat is
+accepted for an even number of groups and 12 for an odd one.
+
+Bit 6 falls between two frames for at least one ``clk`` cycle, which a
+``lite_clk`` read need not see, so bit 11 can read one across two bypassed
+frames in a row.
 
 Resets
 ------
