@@ -82,7 +82,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.digest
 
 # Global placement, scan stitching and repair
 PLACE_INPUTS := $(OUT)/floorplan.odb $(CONSTRAINTS)/func.sdc flow/views.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
-	flow/report.tcl $(SETUP)
+	flow/spares.tcl flow/report.tcl $(SETUP)
 $(OUT)/place.digest: FORCE $(PLACE_INPUTS)
 	$(call digest,$(PLACE_INPUTS))
 
@@ -104,6 +104,7 @@ ifeq ($(OUT),build/$(BLOCK))
 include eco/eco.mk
 include low_power/low_power.mk
 include fast/fast.mk
+include spares/spares.mk
 endif
 
 # Equivalence of the placed netlist with the RTL

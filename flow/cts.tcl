@@ -234,6 +234,32 @@ foreach clock $clock_padded {
     puts [format "cts: %s delayed by %d buffers, mean arrival %.1f ps against %.1f ps" $clock $count [mean_latency $clock] $target]
 }
 
+# Give the long tree nets wide wires
+# Where the settings give clock_wide_reach (um), every tree net whose
+# farthest load stands further than that from its driver is routed at
+# twice the width and spacing, which halves its resistance and takes its
+# neighbours further off.
+if {[info exists clock_wide_reach]} {
+    create_ndr -name clock_wide -width *2 -spacing *2
+    set widened 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set farthest 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            lassign [$term getAvgXY] - x y
+            set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        if {$farthest <= $clock_wide_reach * $dbu} continue
+        assign_ndr -ndr clock_wide -net [$net getName]
+        incr widened
+    }
+    puts "cts: $widened tree nets longer than $clock_wide_reach um get wide wires"
+}
+
 # Keep the macro tree as it stands
 set nets [list $macro_net]
 while {[llength $nets]} {

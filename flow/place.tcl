@@ -17,6 +17,9 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 
+# Place the spare cells that the settings plan
+if {[info exists spare_mix]} { source flow/spares.tcl }
+
 # Buffer ports and repair slew and load, scan_en included
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

@@ -1,0 +1,8 @@
+# Crozon-CPR spare-cell base ECO fixes
+
+source flow/crozon_fast/eco.tcl
+
+# No clock buffer is resized
+# The tree stage meets the clock-path slew limit on its own here (see
+# clock.tcl).
+set eco_resizes {}

@@ -1,0 +1,3 @@
+# Crozon-CPR spare-cell base power grid
+
+source flow/crozon_fast/pdn.tcl

@@ -1,0 +1,1 @@
+../crozon/pin_order.tcl
