@@ -185,6 +185,68 @@ foreach region $channels {
 verdict channels [expr {[llength $channels] == 3 && [tcl::mathfunc::max {*}$densities] <= 100 * $channel_density + 5}] \
     "[llength $channels] channels at [join $densities {, }]% (limit [format %.0f [expr {100 * $channel_density}]]%)"
 
+# Spare cells: groups as the plan's mix, every site within reach of one
+if {[info exists spare_mix]} {
+    source scripts/spare_common.tcl
+    set layout [spare_layout $block]
+    lassign [spare_groups $block $spare_prefix] groups strays
+    set bad {}
+    foreach name $strays { lappend bad "$name belongs to no group" }
+    set numbers [lsort -integer [lmap number [dict keys $groups] { scan $number %d }]]
+    for {set number 0} {[llength $numbers] && $number <= [lindex $numbers end]} {incr number} {
+        if {$number ni $numbers} { lappend bad "group [format %02d $number] missing" }
+    }
+    set planned {}
+    foreach {kind master count} $spare_mix { dict set planned $kind [list $master $count] }
+    set points {}
+    set region_groups {}
+    foreach number [lsort [dict keys $groups]] {
+        set group [dict get $groups $number]
+        set name ${spare_prefix}_$number
+        if {![dict exists $group tie]} {
+            lappend bad "${name}_tie missing"
+        } elseif {[[[dict get $group tie] getMaster] getName] ne $spare_tie} {
+            lappend bad "${name}_tie is [[[dict get $group tie] getMaster] getName]"
+        }
+        set cells [expr {[dict exists $group cells] ? [dict get $group cells] : {}}]
+        dict for {kind copies} $cells {
+            foreach copy [dict keys $copies] {
+                if {![dict exists $planned $kind] || $copy >= [lindex [dict get $planned $kind] 1]} { lappend bad "${name}_${kind}_$copy outside the mix" }
+            }
+        }
+        dict for {kind plan} $planned {
+            lassign $plan master count
+            for {set copy 0} {$copy < $count} {incr copy} {
+                if {![dict exists $cells $kind $copy]} {
+                    lappend bad "${name}_${kind}_$copy missing"
+                } elseif {[[[dict get $cells $kind $copy] getMaster] getName] ne $master} {
+                    lappend bad "${name}_${kind}_$copy is [[[dict get $cells $kind $copy] getMaster] getName]"
+                }
+            }
+        }
+        set centre [spare_group_centre $block $group]
+        lappend points {*}$centre
+        dict incr region_groups [spare_region $layout {*}$centre]
+    }
+
+    # Measure each region's farthest site from a group
+    set reach [expr {[llength $points] ? [spare_reach [spare_sites $block $layout 1.0] $points] : {}}]
+    set spread {}
+    foreach region [dict get $layout regions] {
+        set count [expr {[dict exists $region_groups $region] ? [dict get $region_groups $region] : 0}]
+        if {![dict exists $reach $region]} {
+            lappend bad "no group reaches $region"
+            continue
+        }
+        lassign [dict get $reach $region] distance x y
+        lappend spread "$region $count at [format %.1f $distance]"
+        if {$distance > $spare_reach} { lappend bad "site ([format %.2f $x], [format %.2f $y]) in $region [format %.1f $distance] um from a group" }
+    }
+    if {[dict exists $region_groups other]} { lappend bad "[dict get $region_groups other] groups outside the regions" }
+    verdict spares [expr {[dict size $groups] && ![llength $bad]}] \
+        "[dict size $groups] groups of the plan's mix, groups and farthest site (um) by region [join $spread {, }], reach $spare_reach um[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+}
+
 # Pins: south edge, pin layer, in the committed order
 set order [concat {*}[dict values $pin_groups]]
 set bad {}
@@ -298,6 +360,7 @@ proc scan_loads {net} {
 set lengths {}
 set bad {}
 set stitched 0
+set on_chain {}
 dict for {domain chains} $scan_chains {
     foreach chain $chains {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -315,6 +378,7 @@ dict for {domain chains} $scan_chains {
             set inst [[lindex $inputs 0] getInst]
             if {[dict exists $seen $inst]} { lappend bad "chain $chain loops"; break }
             dict set seen $inst 1
+            dict set on_chain [$inst getName] $chain
             incr length
             set port [clock_port [$inst findITerm CLK]]
             if {$port ne $domain} { lappend bad "chain $chain holds [$inst getName] of $port" }
@@ -325,8 +389,21 @@ dict for {domain chains} $scan_chains {
     }
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[info exists spare_mix] && [string match ${spare_prefix}_* [$inst getName]] && [string match SDF* $master]} {
+        incr spare_flops
+        set name [$inst getName]
+        if {[dict exists $on_chain $name]} { lappend bad "spare $name is on chain [dict get $on_chain $name]" }
+        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_tie]
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getSigType] ni {POWER GROUND} && ($tie_net eq "NULL" || [$term getNet] ne $tie_net)} {
+                lappend bad "spare $name has [[$term getMTerm] getName] off its tie net"
+            }
+        }
+        continue
+    }
     if {[string match SDFH* $master]} { incr flops }
     if {[string match DFF* $master]} { lappend bad "[$inst getName] is no scan flop" }
 }
@@ -339,7 +416,8 @@ dict for {domain counts} $lengths {
     puts "check_floorplan: $domain chains of [lsort -integer -unique $counts] flops"
 }
 if {$chain_count != 16} { lappend bad "$chain_count chains" }
-verdict scan [expr {![llength $bad]}] "$chain_count chains over $flops flops[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+set spare_text [expr {[info exists spare_mix] ? ", $spare_flops spare flops held off the chains" : ""}]
+verdict scan [expr {![llength $bad]}] "$chain_count chains over $flops flops$spare_text[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
 
 # scan_en reaches the flops through a buffer tree
 # The port drives a few buffers, and no net of the tree more than 100 pins.

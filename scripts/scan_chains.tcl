@@ -44,6 +44,7 @@ run_check SCAN_CHAINS {
     set table {}
     set problems {}
     set stitched 0
+    set on_chain {}
     for {set chain 0} {$chain < 16} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -75,6 +76,7 @@ run_check SCAN_CHAINS {
                 break
             }
             dict set seen $inst 1
+            dict set on_chain [$inst getName] $chain
             incr length
             if {[[$inst findITerm QN] getNet] eq "NULL"} {
                 lappend problems "chain $chain stops at [$inst getName], whose QN is open"
@@ -93,9 +95,25 @@ run_check SCAN_CHAINS {
     }
 
     # Every scan flop is on a chain
+    # Spare flops, where the settings plan spares, stay off the chains with
+    # every input on the tie net of their group.
     set flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {![info exists spare_mix] || ![string match ${spare_prefix}_* $name]} {
+            incr flops
+            continue
+        }
+        incr spare_flops
+        if {[dict exists $on_chain $name]} { lappend problems "spare $name is on chain [dict get $on_chain $name]" }
+        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_tie]
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getSigType] ni {POWER GROUND} && ($tie_net eq "NULL" || [$term getNet] ne $tie_net)} {
+                lappend problems "spare $name has [[$term getMTerm] getName] off its tie net"
+            }
+        }
     }
     if {$flops == 0} { lappend problems "the database holds no scan flop" }
     if {$stitched != $flops} { lappend problems "$stitched of $flops scan flops on the chains" }
@@ -107,6 +125,9 @@ run_check SCAN_CHAINS {
 
     if {[llength $problems]} {
         fail "[llength $problems] problems: [join [lrange $problems 0 3] {; }]"
+    }
+    if {[info exists spare_mix]} {
+        pass "[llength $table] chains over $flops scan flops, $spare_flops spare flops held off the chains"
     }
     pass "[llength $table] chains over $flops scan flops"
 }
