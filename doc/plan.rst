@@ -210,6 +210,98 @@ and 8 to 11, which then hold 1,045 flops. The memory BIST runs March C- with a s
 background on all twelve macros in parallel, each wrapper comparing its own
 read data.
 
+Spare cells
+-----------
+
+Release 1.4 builds the speed grade again as ``crozon_fast_spares``, with
+groups of spare cells over every standard-cell region, so that a late
+function change or timing fix can be made on the metal and via layers alone
+(``crozon_fast_metal`` is the first such change). The spares serve the
+function as its reserve for late changes and are counted apart from the
+logic in every size figure.
+
+One group holds the cells that the late changes of a block like this one
+need: a fixed or inverted condition in the control and register logic, a
+gated enable, a rebuffered net, and now and then a new register bit.
+
+.. table:: One spare group
+
+   ============== ===== ====================================================
+   master         count use
+   ============== ===== ====================================================
+   ``INVx2``      2     an inverted condition, and the select inversion of
+                        a mux
+   ``NAND2x2``    2     a gated or combined condition
+   ``NOR2x2``     2     the same with the other polarity
+   ``AOI21x1``    1     a term joined to an existing condition
+   ``OAI21x1``    1     the same with the other polarity
+   ``XOR2x2``     1     a flipped bit or a compare
+   ``XNOR2x2``    1     the same with the other polarity
+   ``AO22x2``     1     a two-input mux with one of the inverters, since the
+                        kit has no mux cell
+   ``BUFx8``      1     a long or heavily loaded net
+   ``SDFHx1``     1     a new register bit, the design's own scan flop
+   ``TIELOx1``    1     the tie of every input of the group
+   ============== ===== ====================================================
+
+The gates are LVT and of twice the smallest drive, so that each drives the
+wire back to its loads. The flavor adds no SLVT cell, and leaves the fast
+cells to the repairs of the logic. Every input of a group is tied low by
+its tie cell and every output is open. The gates are held from repair and
+resizing. The flop is not held, because a held flop stops the tree
+builder, and with its clock and inputs tied no repair reaches it.
+
+A spare flop that a change uses gets its clock from the nearest leaf net of
+its clock's tree, by metal, which the change's sign-off then lists as an
+exception to its frozen clock tree with that reason. It stays out of the
+scan chains, because a chain cannot take a flop on the metal layers
+without reordering the chain and changing the chain lengths that the
+tester expects. The change's run record then lists it as one register
+without scan.
+
+A change can afford about 20 ps of wire at SS. A late control fix adds one
+or two gates to a path of the grade, whose register paths keep +45.5 ps of
+setup at 909 ps (run 20), and two such gates take about 25 ps of it. A
+spare at a distance d from the path it joins adds a wire of about 2d, there
+and back. Driven at each end by a cell of twice the smallest drive
+(2.6 kOhm at SS) with 0.173 fF/um and 32 Ohm/um of wire, that is
+2 x 2.6 x 0.173 x d + 0.0323 x 0.173 x d^2 ps, or 20.2 ps at d = 20 um.
+Every standard-cell site must therefore lie within 20 um (Manhattan) of a
+group that holds a free spare of each kind.
+
+A region of width W and height H gets nx by ny groups at the middles of an
+even grid, so that its farthest site lies W/(2 nx) + H/(2 ny) from a group,
+and nx and ny are the smallest product within the reach less a margin of
+3 um. The margin covers the group's own extent, four rows about 4 um wide,
+and the legalizer's moves of up to 1.5 um. Without it the farthest site of
+the first placement lay 22.4 um from a group.
+
+.. table:: Spare groups by region
+
+   ===================== ================ ============ ======== ============
+   region                size (um)        grid         groups   farthest
+                                                                site (um)
+   ===================== ================ ============ ======== ============
+   south strip           235.4 x 66.1     14 x 4       56       17.4
+   channel A             23.8 x 168.3     2 x 8        16       17.2
+   channel B             23.8 x 168.3     2 x 8        16       17.7
+   channel C             16.3 x 168.3     1 x 10       10       17.1
+   ===================== ================ ============ ======== ============
+
+Of channel B's 16 groups, 4 stand in its corner bands at the stack join and
+2 in the band at its foot, whose farthest sites lie 17.7 and 16.3 um from a
+group. The farthest sites are those of the spare-cell report of run 22.
+
+The 98 groups hold 1,372 cells, 1.1% of the base's 120,029 instances, and
+194 um2, 0.8% of its cell area. At TT they leak about 2.5 uW, which is
+0.1% of the grade's leakage, and as LVT cells they lower the SLVT share by
+about 0.2 points. ``make spares-report`` finds the spares by their name
+prefix and by their connections in the final database, counts them by kind
+and region, measures the distance from every row site (at a 1 um step) to
+the nearest group with a free spare of each kind, and fails on a spare that
+is missing, changed, half connected or unheld, or on a site beyond the
+reach. The floorplan check holds the placed base to the same spread.
+
 Transition limits and the scan enable tree
 ------------------------------------------
 
