@@ -12,6 +12,10 @@ SYNTH = THREADS=$(THREADS) SYNTH_MARGIN=$(SYNTH_MARGIN) gatesyn tools/synth.tcl
 # names a clock relaxed to reach timing.
 SYNTH_SUMMARY = grep "FLOW-040\|^cells\|^registers\|^area"
 
+# Metal change: $(ECO_MAP) PATCH NETLIST MASTERS..., the patch mapped by
+# synthesis to the spare cells' masters alone
+ECO_MAP = gatesyn tools/eco_map.tcl
+
 # Place and route: $(PNR) SCRIPT, with OpenROAD's Tcl commands
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
