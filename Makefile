@@ -105,6 +105,7 @@ include eco/eco.mk
 include low_power/low_power.mk
 include fast/fast.mk
 include spares/spares.mk
+include eco/metal.mk
 endif
 
 # Equivalence of the placed netlist with the RTL
