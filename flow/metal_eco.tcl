@@ -68,7 +68,7 @@ proc free_spares {} {
         foreach term [$inst getITerms] {
             if {[$term getSigType] in {POWER GROUND}} continue
             if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set open 0 }
-            if {[$term isInputSignal] && ([$term getNet] eq "NULL" || ![string match ${spare_prefix}_*_tie [[$term getNet] getName]])} {
+            if {[$term isInputSignal] && ([$term getNet] eq "NULL" || ![string match ${spare_prefix}_*_low [[$term getNet] getName]])} {
                 set open 0
             }
         }

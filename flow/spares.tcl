@@ -82,7 +82,7 @@ proc spare_group {index x y} {
     global block dbu spare_prefix spare_tie spare_mix
     set name [format "%s_%02d" $spare_prefix $index]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     [lindex [lmap term [$tie getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] connect $tie_net
     set cells [list $tie]
     foreach {kind master count} $spare_mix {

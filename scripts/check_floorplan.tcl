@@ -396,7 +396,7 @@ foreach inst [$block getInsts] {
         incr spare_flops
         set name [$inst getName]
         if {[dict exists $on_chain $name]} { lappend bad "spare $name is on chain [dict get $on_chain $name]" }
-        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_tie]
+        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_low]
         foreach term [$inst getITerms] {
             if {[$term isInputSignal] && [$term getSigType] ni {POWER GROUND} && ($tie_net eq "NULL" || [$term getNet] ne $tie_net)} {
                 lappend bad "spare $name has [[$term getMTerm] getName] off its tie net"

@@ -108,7 +108,7 @@ run_check SCAN_CHAINS {
         }
         incr spare_flops
         if {[dict exists $on_chain $name]} { lappend problems "spare $name is on chain [dict get $on_chain $name]" }
-        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_tie]
+        set tie_net [$block findNet [string range $name 0 [expr {[string length $spare_prefix] + 2}]]_low]
         foreach term [$inst getITerms] {
             if {[$term isInputSignal] && [$term getSigType] ni {POWER GROUND} && ($tie_net eq "NULL" || [$term getNet] ne $tie_net)} {
                 lappend problems "spare $name has [[$term getMTerm] getName] off its tie net"

@@ -40,7 +40,7 @@ if {[catch {
         dict set group_regions $number [spare_region $layout {*}$centre]
 
         # Tie cell and its net
-        set tie_net [$block findNet ${name}_tie]
+        set tie_net [$block findNet ${name}_low]
         if {![dict exists $group tie]} {
             lappend problems "${name}_tie is missing"
         } else {
@@ -48,7 +48,7 @@ if {[catch {
             if {[[$tie getMaster] getName] ne $spare_tie} { lappend problems "${name}_tie is [[$tie getMaster] getName], planned $spare_tie" }
             if {![$tie isDoNotTouch]} { lappend problems "${name}_tie has lost dont_touch" }
             set driven [lmap term [signal_terms $tie OUTPUT] { expr {[$term getNet] eq $tie_net ? $term : [continue]} }]
-            if {$tie_net eq "NULL" || ![llength $driven]} { lappend problems "${name}_tie does not drive the net ${name}_tie" }
+            if {$tie_net eq "NULL" || ![llength $driven]} { lappend problems "${name}_tie does not drive the net ${name}_low" }
         }
 
         # Cells by kind and copy
