@@ -67,6 +67,40 @@ foreach {pin cell} $eco_delay_cells {
     insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_delay_$index -net_name eco_delay_$index
     incr index
 }
+# Resize the tree buffer that drives the far group of a read gate's
+# registers, where the settings name the gate's macro and the new master.
+# It is the buffer of that gate's subtree that stands furthest from the
+# middle of its loads.
+if {[info exists eco_far_read_buffer]} {
+    lassign $eco_far_read_buffer macro master
+    set gate [$block findInst "u_buffer.g_read\[$macro\].u_read_gate.u_cell"]
+    if {$gate eq "NULL"} { error "eco: no read gate of macro $macro" }
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set far {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach term $loads {
+            lassign [$term getAvgXY] - x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set load [$term getInst]
+            if {[string match BUF* [[$load getMaster] getName]]} { lappend nets [[$load findITerm Y] getNet] }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {$driver eq $gate || ![llength $loads]} continue
+        lassign [[$driver findITerm Y] getAvgXY] - x y
+        set reach [expr {hypot($sum_x / [llength $loads] - $x, $sum_y / [llength $loads] - $y)}]
+        if {![llength $far] || $reach > [lindex $far 1]} { set far [list $driver $reach] }
+    }
+    if {![llength $far]} { error "eco: the read gate of macro $macro drives no tree buffer" }
+    lassign $far driver reach
+    puts [format "eco: %s drives the far group of the read gate of macro %d, %.1f um off" [$driver getName] $macro \
+        [expr {$reach / [$block getDbUnitsPerMicron]}]]
+    lappend eco_resizes [$driver getName] $master
+}
 foreach {name master} $eco_resizes {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }

@@ -13,5 +13,6 @@ set eco_slew_margin 10
 # The registers of the read gate of macro 5 lie in two groups 65 um apart,
 # and the tree buffer that drives the far group's two buffers over that
 # wire gave them 60.7 ps at SS in the project's clock-slew check, against
-# the 60 ps limit (run 20). Its SLVT twin one size up gives 57.7 ps.
-set eco_resizes {clkbuf_3_0_0__019654_ BUFx24_ASAP7_75t_SL}
+# the 60 ps limit (run 20). Its SLVT twin one size up gives 57.7 ps. The
+# ECO stage finds the buffer in the gate's subtree.
+set eco_far_read_buffer {5 BUFx24_ASAP7_75t_SL}

@@ -5,4 +5,4 @@ source flow/crozon_fast/eco.tcl
 # No clock buffer is resized
 # The tree stage meets the clock-path slew limit on its own here (see
 # clock.tcl).
-set eco_resizes {}
+unset eco_far_read_buffer
