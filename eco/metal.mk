@@ -17,7 +17,7 @@ $(METAL_OUT)/sources.digest: FORCE
 	$(call digest,$(METAL_SOURCE_INPUTS))
 
 .PHONY: metal-sources metal-synth metal-layout metal-finish metal-equiv metal-picture metal-checks metal-views \
-	metal-view-files metal-report
+	metal-view-files metal-report metal-layers
 metal-sources: $(METAL_OUT)/sources.done
 $(METAL_OUT)/sources.done: $(METAL_OUT)/sources.digest
 	@test -n "$(METAL_PATCHES)" || (echo "metal-sources: no patch in eco/metal/"; exit 1)
@@ -132,3 +132,9 @@ metal-report: metal-finish
 	OUT=$(METAL_OUT) DB=$(METAL_OUT)/final.odb SETTINGS=$(METAL_SETTINGS) $(PNR) scripts/spare_report.tcl \
 		> $(METAL_OUT)/spare_report.log 2>&1 || (tail -20 $(METAL_OUT)/spare_report.log; exit 1)
 	@grep "^spare_report:" $(METAL_OUT)/spare_report.log
+
+# Shapes that the change adds and removes on each metal and via layer,
+# against the base's final DEF
+metal-layers: metal-finish
+	python3 scripts/layer_changes.py $(SPARES_OUT)/final.def $(METAL_OUT)/final.def --table $(METAL_OUT)/layer_changes.rst \
+		| tee $(METAL_OUT)/layer_changes.log
