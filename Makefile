@@ -130,17 +130,20 @@ include scripts/bist.mk
 include scripts/docs.mk
 
 # Whole sign-off from a clean checkout: the released layout to GDS, the
-# functional ECO on it, and the low-power derivative and the speed grade
-# from synthesis, then the sign-off command on the four layouts, each with
-# the project's own checks, the hand-off views and their read-back beside
-# it, all run even when one fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS,
-# LP_SIGNOFF_ARGS and FAST_SIGNOFF_ARGS can add options such as --record or
-# --release, and RUN_RECORD names the run record that the IR page's figures
-# belong to.
+# functional ECO on it, the low-power derivative, the speed grade and the
+# spare-cell base from synthesis, and the metal change on that base, then
+# the sign-off command on the six layouts, each with the project's own
+# checks, the hand-off views and their read-back beside it, all run even
+# when one fails. SIGNOFF_ARGS, ECO_SIGNOFF_ARGS, LP_SIGNOFF_ARGS,
+# FAST_SIGNOFF_ARGS, SPARES_SIGNOFF_ARGS and METAL_SIGNOFF_ARGS can add
+# options such as --record or --release, and RUN_RECORD names the run
+# record that the IR page's figures belong to.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 FAST_SIGNOFF_ARGS ?=
+SPARES_SIGNOFF_ARGS ?=
+METAL_SIGNOFF_ARGS ?=
 RUN_RECORD ?= r13_release
 ECO_CHECKS := build/checks_$(ECO)
 # The ECO's checks take the ECO's files through the checks' own variables.
@@ -148,26 +151,32 @@ ECO_CHECKS := build/checks_$(ECO)
 ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_RTL)" CHECK_DB=$(ECO_OUT)/final.odb \
 	XCHECK_NETLISTS="$(ECO_OUT)/synth.v $(ECO_OUT)/final.v" BIST_NETLIST=$(ECO_OUT)/final.v VIEW_OUT=$(ECO_OUT)
 
-# The sign-offs run in two lanes of four threads each: the released layout
-# and then the derivative in one, the ECO and then the speed grade in the
-# other. Each sign-off holds about 9 GB for its whole run and peaks near
-# 15 GB, so three side by side went past the machine's 47 GB, and the
-# derivative's was killed for want of memory (run 17).
-SIGNOFF_LANES := "released low_power" "bypass fast"
-SIGNOFF_PARTS := released bypass low_power fast
-.PHONY: signoff-released signoff-bypass signoff-low_power signoff-fast
-signoff: finish eco-finish lp-finish fast-finish
+# The sign-offs run in lanes, each sign-off of a lane after the one before
+# it and with its own threads. A memory watch samples the memory of every
+# sign-off's processes and the machine's free memory, and gives each
+# sign-off's peak at the end. SIGNOFF_LANES and SIGNOFF_THREADS set the
+# lanes and the threads of each sign-off; the README gives the lanes that
+# the release run took, with their peaks and times.
+SIGNOFF_LANES ?= "released low_power" "bypass fast" "spares metal"
+SIGNOFF_THREADS ?= 4
+SIGNOFF_PARTS := released bypass low_power fast spares metal
+.PHONY: signoff-released signoff-bypass signoff-low_power signoff-fast signoff-spares signoff-metal
+signoff: finish eco-finish lp-finish fast-finish spares-finish metal-finish
 	@status=0; mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
+	python3 scripts/memory_watch.py build/logs/signoff_memory.tsv & watch=$$!; \
+	lanes=""; \
 	for lane in $(SIGNOFF_LANES); do \
 		( for part in $$lane; do \
 			echo "make signoff: $$part, log build/logs/signoff_$$part.log"; \
 			$(MAKE) --no-print-directory signoff-$$part > build/logs/signoff_$$part.log 2>&1; \
 			echo $$? > build/logs/signoff_$$part.status; \
 		done ) & \
+		lanes="$$lanes $$!"; \
 	done; \
-	wait; \
+	wait $$lanes; kill $$watch; wait $$watch 2>/dev/null; \
+	python3 scripts/memory_watch.py --summary build/logs/signoff_memory.tsv || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
-		grep "^SIGNOFF \|OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP \|^make signoff-" build/logs/signoff_$$part.log; \
+		grep "^SIGNOFF \|OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP \|^spare_report: \(PASS\|FAIL\)\|^make signoff-" build/logs/signoff_$$part.log; \
 		test "$$(cat build/logs/signoff_$$part.status 2>/dev/null)" = 0 || { status=1; echo "make signoff: a step of $$part failed"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
@@ -181,7 +190,7 @@ signoff-released:
 	( $(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory views-check VIEWS_ALONE=1 \
 		&& $(MAKE) --no-print-directory docs && $(MAKE) --no-print-directory ir-page IR_RUN=$(RUN_RECORD) \
 		&& $(MAKE) --no-print-directory picture ) > build/logs/own_released.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-released: a step of build/logs/own_released.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_released.log; \
 	exit $$status
@@ -190,7 +199,7 @@ signoff-bypass:
 	@status=0; \
 	( $(MAKE) --no-print-directory eco-checks && $(MAKE) --no-print-directory eco-views eco-equiv eco-picture ) \
 		> build/logs/own_bypass.log 2>&1 & own=$$!; \
-	signoff run $(ECO_CONFIG) -j 4 $(ECO_SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-bypass: a step of build/logs/own_bypass.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_bypass.log; \
 	exit $$status
@@ -199,7 +208,7 @@ signoff-low_power:
 	@status=0; \
 	( $(MAKE) --no-print-directory lp-checks && $(MAKE) --no-print-directory lp-views lp-equiv lp-picture lp-lockstep ) \
 		> build/logs/own_low_power.log 2>&1 & own=$$!; \
-	signoff run $(LP_CONFIG) -j 4 $(LP_SIGNOFF_ARGS) || status=1; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) $(LP_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-low_power: a step of build/logs/own_low_power.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP " build/logs/own_low_power.log; \
 	exit $$status
@@ -208,9 +217,27 @@ signoff-fast:
 	@status=0; \
 	( $(MAKE) --no-print-directory fast-checks && $(MAKE) --no-print-directory fast-views fast-equiv fast-picture ) \
 		> build/logs/own_fast.log 2>&1 & own=$$!; \
-	signoff run $(FAST_CONFIG) -j 4 $(FAST_SIGNOFF_ARGS) || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_THREADS) $(FAST_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-fast: a step of build/logs/own_fast.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_fast.log; \
+	exit $$status
+
+signoff-spares:
+	@status=0; \
+	( $(MAKE) --no-print-directory spares-checks && $(MAKE) --no-print-directory spares-views spares-equiv spares-picture \
+		spares-report ) > build/logs/own_spares.log 2>&1 & own=$$!; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) $(SPARES_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-spares: a step of build/logs/own_spares.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^spare_report: \(PASS\|FAIL\)" build/logs/own_spares.log; \
+	exit $$status
+
+signoff-metal:
+	@status=0; \
+	( $(MAKE) --no-print-directory metal-checks && $(MAKE) --no-print-directory metal-views metal-equiv metal-picture \
+		metal-report metal-layers ) > build/logs/own_metal.log 2>&1 & own=$$!; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(METAL_SIGNOFF_ARGS) || status=1; \
+	wait $$own || { status=1; echo "make signoff-metal: a step of build/logs/own_metal.log failed"; }; \
+	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^spare_report: \(PASS\|FAIL\)" build/logs/own_metal.log; \
 	exit $$status
 
 # The project's own checks and the hand-off views on the ECO's layout
@@ -228,7 +255,7 @@ eco-view-files: eco-finish
 
 ifeq ($(VIEW_OUT),build/$(BLOCK))
 ifndef VIEWS_ALONE
-views: eco-view-files lp-view-files fast-view-files
+views: eco-view-files lp-view-files fast-view-files spares-view-files metal-view-files
 endif
 endif
 
