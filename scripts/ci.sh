@@ -54,27 +54,45 @@ grade() {
   check "$results" fast-floorplan make fast-check-floorplan
 }
 
-# Check that the pin order and bump map are as committed before the
-# streams start, since all of them read both
-make --no-print-directory pin-order bumps
+# Spare-cell base and the metal change, beside the others
+# The base is the grade's RTL placed with spare cells, under
+# build/crozon_fast_spares; the change's patched sources are checked by the
+# sign-off's lock, design and bench items.
+spares() {
+  local results="$1"
+  check "$results" spares-place make spares-place
+  check "$results" spares-early make spares-early
+  check "$results" spares-floorplan make spares-check-floorplan
+  check "$results" metal-function signoff run signoff/crozon_fast_metal.toml --only lock,design,bench --out build/signoff/ci-metal-function
+}
 
-# Run the three streams, the derivative's and the grade's into logs that
-# are printed at the end
-results="build/logs/ci_released.txt build/logs/ci_derivative.txt build/logs/ci_grade.txt"
+# Check that the pin order and bump map are as committed before the
+# streams start, since all of them read both, and copy the patched sources
+# that two streams share
+make --no-print-directory pin-order bumps
+make --no-print-directory fast-sources metal-sources
+
+# Run the four streams, all but the released block's into logs that are
+# printed at the end
+results="build/logs/ci_released.txt build/logs/ci_derivative.txt build/logs/ci_grade.txt build/logs/ci_spares.txt"
 rm -f $results
 derivative build/logs/ci_derivative.txt > build/logs/ci_derivative.log 2>&1 &
 derivative_stream=$!
 grade build/logs/ci_grade.txt > build/logs/ci_grade.log 2>&1 &
 grade_stream=$!
+spares build/logs/ci_spares.txt > build/logs/ci_spares.log 2>&1 &
+spares_stream=$!
 released build/logs/ci_released.txt
-wait $derivative_stream $grade_stream
+wait $derivative_stream $grade_stream $spares_stream
 echo "=== derivative stream (build/logs/ci_derivative.log)"
 grep "^===" build/logs/ci_derivative.log
 echo "=== grade stream (build/logs/ci_grade.log)"
 grep "^===" build/logs/ci_grade.log
+echo "=== spare-cell stream (build/logs/ci_spares.log)"
+grep "^===" build/logs/ci_spares.log
 
 # Count every check; a check that left no verdict counts as failed
-expected=14
+expected=18
 passed=$(cat $results 2>/dev/null | grep -c "^PASS")
 failed=$(cat $results 2>/dev/null | grep -c "^FAIL")
 if [ $((passed + failed)) -ne $expected ]; then
