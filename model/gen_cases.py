@@ -399,6 +399,27 @@ def case_bypass_write():
     return case
 
 
+def case_bypass_status():
+    case = Case("bypass_status", bypass_set())
+    frames = [
+        ("256apsk", 3, 0, 26.0, 30.0, 2000.0, "corrected_even_full"),
+        ("256apsk", 1, 5, 24.0, -110.0, -3000.0, "bypassed_odd_partial"),
+        ("64apsk", 2, 8, 22.0, 70.0, 1500.0, "bypassed_even_partial"),
+        ("64apsk", 0, 5, 20.0, -40.0, 800.0, "corrected_odd_partial"),
+    ]
+    for number, (name, descriptor, extra, es_n0, phase, frequency, label) in enumerate(frames):
+        case.add_frame(FrameSpec(name, channel.frame_symbols(False, 3, extra), False, descriptor, 900 + number,
+                                 es_n0_db=es_n0, phase_deg=phase, frequency_hz=frequency), label=label)
+
+    # one frame as copied before and after lite_rst_n zeroes descriptor 1
+    spec = FrameSpec("256apsk", channel.frame_symbols(False, 3), False, 1, 904, phase_deg=120.0, frequency_hz=-1000.0)
+    case.add_frame(spec, label="bypassed_even_full")
+    for address, _ in arith.register_writes(1, 0, [0] * 8):
+        case.write_register(address, 0)
+    case.add_frame(spec, label="zeroed_copy")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -408,6 +429,7 @@ CASES = {
     "descriptors": case_descriptors,
     "bypass": case_bypass,
     "bypass_write": case_bypass_write,
+    "bypass_status": case_bypass_status,
 }
 
 
