@@ -22,6 +22,14 @@ The speed grade of release 1.3 changes no RTL and no pipeline, and what
 its ports do around a reset is release 1.2's (:doc:`../runs/r20_fast_grade`),
 so it adds no rows.
 
+Rows 45 to 53 come from a review of release 1.4's ``STATUS`` bit 11 (its
+specification under Bypass status, with the rest of the interface), made
+before the change's RTL was written by a reviewer with no part in it, who
+worked each case by reading and in a directed simulation of release 1.2's
+RTL; rows 50 to 53 are cases that showed no fault. Bench runs of the change
+are named by their ``+test`` argument in the bench as ``eco/metal/tb.patch``
+changes it.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 4 32 8 32 24
@@ -251,3 +259,48 @@ so it adds no rows.
      - none
      - The BIST waits until the stored frames have finished pass 5, as the interface specification states, and then opens every macro gate for its whole run. The second gate's latch follows its enable while the first holds the clock low, so the first edge passes whole or not at all.
      - bench ``bist``, own ``bist-netlist``
+   * - 45
+     - The row for the cycle in which pass 1 starts said bit 11 still reads zero. Where the frame follows a bypassed frame at once, that frame's bit 6 falls only at the end of that cycle, so a read sampled there shows bits 6 and 11 of the frame before (0x6D0 at edge 288 in the reviewer's run).
+     - medium
+     - The table gives that cycle the frame before's bits, zero on an idle core, and the copy cycle zero, with this frame's values from the edge that ends it.
+     - bench ``bypass_status`` (hand-over of two frames in a row)
+   * - 46
+     - A ``lite_rst_n`` around the copy had no stated outcome: with its first low edge in the cycle pass 1 starts the copy takes the reset descriptor and the frame is corrected, two edges later it is bypassed.
+     - medium
+     - The register section states that ``lite_rst_n`` acts on the copy as a write of zero to every descriptor at its first low ``lite_clk`` edge.
+     - bench ``bypass_status`` (lite reset around the copy)
+   * - 47
+     - The bounds of the bypass-write table on an idle core held only for a frame whose last word is full. With 12 or 16 symbols pass 1 starts one cycle later, and a write accepted three cycles after the last beat still applies.
+     - medium
+     - The bypass section states that both bounds move by one cycle where the last word holds fewer than ten symbols, as for the longest frame.
+     - bench ``bypass_status`` (write around the copy of a short frame)
+   * - 48
+     - Bits 6 and 11 fall one edge later than the table said for a frame with an odd number of groups, since pass 5 then spends a cycle on the pad group of its last word, and the moment could not be checked at the ports.
+     - low
+     - The table anchors the fall to the end of pass 5, and the text gives it at the ports: 13 ``clk`` cycles before the ``tlast`` beat for an even number of groups and 12 for an odd one, with ``m_axis_tready`` high.
+     - bench ``bypass_status`` (end of pass 5)
+   * - 49
+     - The interface did not say which ``clk`` cycle a register read shows, so no edge in the table could be checked from the ports.
+     - low
+     - The register section states that a read shows the ``clk`` cycle that ends at the ``lite_clk`` edge one ``lite_clk`` cycle after its address handshake.
+     - bench ``bypass_status``
+   * - 50
+     - A read sampled in the cycle pass 1 starts or in the copy cycle of an idle core, and bits 4, 5 and 7 beside bit 11.
+     - none
+     - Both read zero until the edge that ends the copy cycle, and the other bits change at the same edge, so one read is consistent.
+     - bench ``bypass_status``
+   * - 51
+     - Bit 11 as a register beside ``process_no_pilots`` (``busy`` and the copy's bit).
+     - none
+     - It would show the frame before's bit for one cycle after bit 6 rises; the specification takes both bits at one edge, which needs one gate and no register.
+     - mutant of the RTL patch in ``eco/metal/README.rst``
+   * - 52
+     - ``rst_n`` alone and both resets at the copy, the cycle after and mid-pass, ``lite_rst_n`` alone mid-frame, and power-on with the copy unknown.
+     - none
+     - Bit 11 reads zero from the first ``clk`` edge with ``rst_n`` low and at power-on, since bit 6 masks the copy, and stays one through a ``lite_rst_n`` mid-frame.
+     - bench ``bypass_status``, own ``xcheck`` on the change
+   * - 53
+     - A ``DESCn_CONFIG`` write after the copy, and an output stalled by ``m_axis_tready`` while the frame's pass 5 ends.
+     - none
+     - The copy and bit 11 keep their value, which is always the one that pass 5 uses, and bits 6 and 11 fall while the beats are still inside the block.
+     - bench ``bypass_status``

@@ -280,7 +280,9 @@ change bit 11 of the frame in process.
    ``lite_rst_n`` low alone          unchanged: a frame in process keeps its copy
    ================================= ==================================================
 
-Pass 5 ends in the cycle in which it issues the frame's last group, or,
+On an idle core, bits 6 and 11 rise five ``clk`` cycles after the frame's
+last input beat is accepted, or six where its last word holds fewer than
+ten symbols. Pass 5 ends in the cycle in which it issues the frame's last group, or,
 where the frame has an odd number of groups, in the cycle after it, which
 issues the pad group that fills the last word. With ``m_axis_tready`` held
 high, bits 6 and 11 fall 13 ``clk`` cycles before the ``tlast`` beat is
