@@ -216,10 +216,14 @@ dict for {port end} [dict get $table outputs] {
 # Take the wires off every net whose pins changed
 set nets_after [net_pins]
 set touched {}
+set length_before 0
 dict for {name pins} $nets_after {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
     set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+        incr length_before [$wire getLength]
+        odb::dbWire_destroy $wire
+    }
     lappend touched $name
 }
 puts "metal_eco: [llength $touched] nets to route: [join $touched {, }]"
@@ -252,7 +256,8 @@ foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { incr length [$wire getLength] }
 }
-puts [format "metal_eco: %.1f um of wire on the %d touched nets" [expr {$length / double($dbu)}] [llength $touched]]
+puts [format "metal_eco: %.1f um of wire on the %d touched nets, %.1f um before, %.1f um added" [expr {$length / double($dbu)}] \
+    [llength $touched] [expr {$length_before / double($dbu)}] [expr {($length - $length_before) / double($dbu)}]]
 
 # Save the layout before extraction
 write_db $out/eco.odb
