@@ -50,6 +50,40 @@ crozon_fast,setup_slack_ns,0.016327
 crozon_fast,synth_cells,92314
 crozon_fast,timed_endpoints,90754
 crozon_fast,wire_length_um,988991
+crozon_fast_metal,bench_frame_cycles,8565
+crozon_fast_metal,bench_input_stall_cycles,0
+crozon_fast_metal,bench_peak_from_ns,17364
+crozon_fast_metal,bench_peak_to_ns,21273
+crozon_fast_metal,bench_turnaround_cycles,33
+crozon_fast_metal,cell_area_um2,16990.6
+crozon_fast_metal,core_area_um2,55432
+crozon_fast_metal,die_area_um2,57484.9
+crozon_fast_metal,excepted_endpoints,0
+crozon_fast_metal,exceptions,1
+crozon_fast_metal,hold_slack_ns,0.003185
+crozon_fast_metal,period_ns,0.909
+crozon_fast_metal,power_mw,143.543
+crozon_fast_metal,setup_slack_ns,0.012243
+crozon_fast_metal,synth_cells,92701
+crozon_fast_metal,timed_endpoints,90754
+crozon_fast_metal,wire_length_um,962133
+crozon_fast_spares,bench_frame_cycles,8565
+crozon_fast_spares,bench_input_stall_cycles,0
+crozon_fast_spares,bench_peak_from_ns,17364
+crozon_fast_spares,bench_peak_to_ns,21273
+crozon_fast_spares,bench_turnaround_cycles,33
+crozon_fast_spares,cell_area_um2,16990.6
+crozon_fast_spares,core_area_um2,55432
+crozon_fast_spares,die_area_um2,57484.9
+crozon_fast_spares,excepted_endpoints,0
+crozon_fast_spares,exceptions,1
+crozon_fast_spares,hold_slack_ns,0.003432
+crozon_fast_spares,period_ns,0.909
+crozon_fast_spares,power_mw,143.543
+crozon_fast_spares,setup_slack_ns,0.012549
+crozon_fast_spares,synth_cells,92314
+crozon_fast_spares,timed_endpoints,90754
+crozon_fast_spares,wire_length_um,961955
 crozon_low_power,bench_frame_cycles,8565
 crozon_low_power,bench_input_stall_cycles,0
 crozon_low_power,bench_peak_from_ns,19123
