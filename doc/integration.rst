@@ -62,6 +62,26 @@ same names as release 1.0's. The LEF abstract is byte-identical to release 1.0's
 the scan chains hold the flops of its own placement. Its power at peak load
 is given in :doc:`power`; the bumps and the grid are release 1.0's.
 
+Release 1.4
+-----------
+
+Release 1.4 has two layouts. ``crozon_fast_spares`` is the speed grade of
+release 1.3 built again from synthesis with 98 groups of spare cells in its
+base layers (:doc:`plan`, Spare cells), with release 1.3's function, clocks
+and port budgets. ``crozon_fast_metal`` is that layout changed on its metal
+and via layers alone to add ``STATUS`` bit 11 (:doc:`interface`, Bypass
+status). Both keep release 1.0's outline, pins, pin order and bumps, which
+their sign-offs hold frozen, so a floorplan built for release 1.0 takes
+either with the same LEF pins. ``crozon_fast_metal`` also keeps every cell
+of ``crozon_fast_spares`` in its place, fill included, and its clock tree,
+so the two share every base-layer mask, and M2 to M7 with V1 to V6 carry
+the change (:doc:`../runs/r23_metal_change`). Take their views from
+``build/crozon_fast_spares/views/`` and ``build/crozon_fast_metal/views/``,
+which ``make spares-views`` and ``make metal-views`` write with the same
+names as release 1.0's. A later change on the metal layers of
+``crozon_fast_spares`` takes its free spares, which ``make spares-report``
+lists by kind and region.
+
 Clocks
 ------
 

@@ -130,6 +130,10 @@ registers, with the lanes at about 55% of the cells.
 
 .. include:: unit_size.inc
 
+The spare cells of release 1.4's base (Spare cells, below) are no part of
+the logic and are counted apart: 1,372 cells in 98 groups beside the base's
+118,657 other instances, macros included and taps and fill left out.
+
 ``LANES`` stays at 5. The frame buffer keeps every entry on a ten-symbol
 word and every group of five symbols inside one entry, which four lanes
 cannot do without groups that span two entries' sums. Four lanes would also
