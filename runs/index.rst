@@ -185,6 +185,30 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - as runs 13, 15, 16 and 20 (the same ``final.def``)
+   * - :doc:`r22_spares_base`
+     - spare-cell base from synthesis to GDS, three builds: the grid's margin, the tie nets' names; wide tree nets in place of the clock-buffer resize
+     - +12.5 (sign-off, run 24)
+     - 0
+     - +3.4 (FF, shift)
+     - 0
+     - 0
+     - die 57,485 um2, 120,029 instances, 1,372 of them spares
+   * - :doc:`r23_metal_change`
+     - STATUS bit 11 on the base's metal layers: 5 spares reconnected, 14 nets routed again (18 changed)
+     - +12.2 (sign-off, run 24)
+     - 0
+     - +3.2 (FF, shift)
+     - 0
+     - 0
+     - the base's cells, unchanged
+   * - :doc:`r24_spares_metal_signoff`
+     - whole sign-off of the base and the change with ``--record``; both pass, the Liberty view read-back fails at one port
+     - +12.5, +12.2
+     - 0
+     - +3.4, +3.2 (FF, shift)
+     - 0
+     - 0
+     - as runs 22 and 23
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
