@@ -293,7 +293,7 @@ changes it.
      - Bit 11 as a register beside ``process_no_pilots`` (``busy`` and the copy's bit).
      - none
      - It would show the frame before's bit for one cycle after bit 6 rises; the specification takes both bits at one edge, which needs one gate and no register.
-     - mutant of the RTL patch in ``eco/metal/README.rst``
+     - mutants of the RTL patch (Bypass status change, Mutants)
    * - 52
      - ``rst_n`` alone and both resets at the copy, the cycle after and mid-pass, ``lite_rst_n`` alone mid-frame, and power-on with the copy unknown.
      - none
