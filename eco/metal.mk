@@ -59,7 +59,7 @@ METAL_LIBS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh scripts/setting.tcl $(METAL_SE
 METAL_MASTERS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh scripts/setting.tcl $(METAL_SETTINGS)/setup.tcl spare_masters)
 METAL_PATCH_INPUTS := $(SPARES_OUT)/final.odb $(METAL_OUT)/synth.v scripts/eco_patch.py scripts/setting.tcl tools/eco_map.tcl \
 	tools/tools.mk $(METAL_SETTINGS)/setup.tcl eco/metal.mk
-$(METAL_OUT)/patch.digest: FORCE $(SPARES_OUT)/final.odb $(METAL_OUT)/synth.v
+$(METAL_OUT)/patch.digest: FORCE spares-finish $(METAL_OUT)/synth.v
 	$(call digest,$(METAL_PATCH_INPUTS))
 
 .PHONY: metal-patch
