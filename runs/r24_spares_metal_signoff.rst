@@ -70,9 +70,14 @@ while the same tool, on the same database, SPEF and constraints, times the
 worst rising path from that port at -15.4 ps, and that difference of
 9.0 ps stays the same at input slews of 0, 40 and 160 ps. The falling arc
 agrees with the block to 0.02 ps, and every other port agrees within 2 ps.
-In release 1.3 the same port's worst path ran to another store entry and
-agreed exactly. The cause lies in the model writer, so both layouts' views
-stand in ``signoff/pending`` as open items whose reason starts with
+The worst rising path passes the full adder ``_141832_`` (FAx1) from its
+``CON`` output to its own ``SN`` output, an arc between two outputs of one
+cell. Listing the rising paths from the port in the block's timing gives
+444.37 ps of slack for that path and 453.35 ps for the worst path without
+such an arc, exactly the view's figure, so the model writer does not follow
+arcs from one output of a cell to another. In release 1.3 the same port's
+worst path entered its adder at an input and agreed exactly. Both layouts'
+views stand in ``signoff/pending`` as open items whose reason starts with
 ``tool:``. Until it is mended, take ``m_axis_tready``'s setup in these views
 as 9.0 ps (SS) and 4.5 ps (FF) optimistic.
 

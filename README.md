@@ -163,8 +163,10 @@ Open, and stated where they stand:
   side); the time of about 270 minutes is an estimate from run 21.
 - The Liberty views of `crozon_fast_spares` and `crozon_fast_metal` give
   `m_axis_tready` a rising setup arc 9.0 ps below the worst path that the
-  same tool times on the same database, so the views' read-back fails at
-  that port (9.0 ps at SS and 4.5 ps at FF against 2 ps allowed). Both stand
+  same tool times on the same database, because the model writer does not
+  follow a full adder's arc from its `CON` output to its own `SN` output,
+  which that path passes, so the views' read-back fails at that port
+  (9.0 ps at SS and 4.5 ps at FF against 2 ps allowed). Both stand
   in `signoff/pending` as `tool:` rows; take that port's setup in those
   views as that much optimistic ([run 24](runs/r24_spares_metal_signoff.rst)).
 - The metal change moved shapes on every signal layer from M2 to M7 and
