@@ -78,7 +78,12 @@ so the two share every base-layer mask, and M2 to M7 with V1 to V6 carry
 the change (:doc:`../runs/r23_metal_change`). Take their views from
 ``build/crozon_fast_spares/views/`` and ``build/crozon_fast_metal/views/``,
 which ``make spares-views`` and ``make metal-views`` write with the same
-names as release 1.0's. A later change on the metal layers of
+names as release 1.0's. Their Liberty models give ``m_axis_tready`` a
+setup 9.0 ps (SS) and 4.5 ps (FF) more optimistic than the block's own
+timing, because the model writer does not follow the full adder's arc from
+one output to another on that port's worst path
+(:doc:`../runs/r24_spares_metal_signoff`), so take that much off the
+port's setup when you time the block from its models. A later change on the metal layers of
 ``crozon_fast_spares`` takes its free spares, which ``make spares-report``
 lists by kind and region.
 
