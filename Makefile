@@ -154,12 +154,14 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_R
 # The sign-offs run in lanes, each sign-off of a lane after the one before
 # it and with its own threads. A memory watch samples the memory of every
 # sign-off's processes and of the machine, and gives each peak at the end.
-# The spare-cell base's sign-off peaked at 18.8 GB and the metal change's
-# at 16.7 GB, and the two side by side with their own checks took the
-# machine to 33 GB of its 47 (run 24), so a third lane could run it out of
-# memory as in run 17. Two lanes of three take all six. SIGNOFF_LANES and
-# SIGNOFF_THREADS set the lanes and each sign-off's threads.
-SIGNOFF_LANES ?= "released low_power spares" "bypass fast metal"
+# The spare-cell base's sign-off peaked at 26.0 GB, about 50 minutes in,
+# and the metal change's at 20.9 GB, and the two side by side took the
+# machine to 42.0 GB of its 47 (run 24), so a third lane could run it out
+# of memory as in run 17. Two lanes of three take all six, with the base
+# first in one lane and the change last in the other, so that the two never
+# run side by side. SIGNOFF_LANES and SIGNOFF_THREADS set the lanes and each
+# sign-off's threads.
+SIGNOFF_LANES ?= "spares released low_power" "bypass fast metal"
 SIGNOFF_THREADS ?= 4
 SIGNOFF_PARTS := released bypass low_power fast spares metal
 .PHONY: signoff-released signoff-bypass signoff-low_power signoff-fast signoff-spares signoff-metal

@@ -252,9 +252,10 @@ metal change on the base (about five). It then runs the six whole
 sign-offs (`signoff/crozon.toml`, `signoff/crozon_bypass.toml`,
 `signoff/crozon_low_power.toml`, `signoff/crozon_fast.toml`,
 `signoff/crozon_fast_spares.toml` and `signoff/crozon_fast_metal.toml`,
-70 to 90 minutes each on four threads) in two lanes of three: release 1.0,
-the derivative and the base in one, the ECO, the grade and the metal change
-in the other (`SIGNOFF_LANES`, `SIGNOFF_THREADS`). A memory watch samples
+70 to 90 minutes each on four threads) in two lanes of three: the base,
+release 1.0 and the derivative in one, the ECO, the grade and the metal
+change in the other, so that the two new layouts never run side by side
+(`SIGNOFF_LANES`, `SIGNOFF_THREADS`). A memory watch samples
 every sign-off's processes and the machine, and prints each peak at the
 end. The new layouts' sign-offs peaked at 26.0 and 20.9 GB, and two side by
 side with their own checks took the machine to 42.0 GB of its 47
