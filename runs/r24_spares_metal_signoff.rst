@@ -25,9 +25,6 @@ Figures
    figure                           release 1.3       base              change
    ================================ ================= ================= =================
    setup, func SS                   +16.3             +12.5             +12.2
-   worst setup path                 ``rst_n`` to      ``m_axis_tready`` ``m_axis_tready``
-                                    ``s_axis_tready`` to an output     to an output
-                                                      store entry       store entry
    setup, ``rst_n`` to              +16.3             +16.3             +16.3
    ``s_axis_tready``
    hold, func FF                    +5.1              +4.1              +3.9
