@@ -85,6 +85,10 @@ tree as the tree stage left it::
    clock_slew: func  SS lite_clk   1443 pins, worst   43.9 ps at register u_registers.g_descriptor\[2\].words\[185\]$_SDFFE_PP0P_/CLK, limit 60 ps (extracted parasitics)
    CLOCK_SLEW PASS 114606 clock tree pins within their slew limit in 6 corners and modes
 
+The sign-off's routing check holds nets with a non-default rule to the
+LEF's spacing and notes that it does not check the rule's own (run 24), so
+the double spacing of the wide tree nets rests on the router alone.
+
 The speed grade's ECO settings now find its resized buffer by query, as
 the tree buffer under macro 5's read gate that stands furthest from the
 middle of its loads. The grade rebuilt from synthesis with that change
