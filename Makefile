@@ -155,7 +155,7 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_R
 # it and with its own threads. A memory watch samples the memory of every
 # sign-off's processes and of the machine, and gives each peak at the end.
 # The spare-cell base's sign-off peaked at 26.0 GB, about 50 minutes in,
-# and the metal change's at 20.9 GB, and the two side by side took the
+# and the metal change's at 26.8 GB, and the two side by side took the
 # machine to 42.0 GB of its 47 (run 24), so a third lane could run it out
 # of memory as in run 17. Two lanes of three take all six, with the base
 # first in one lane and the change last in the other, so that the two never

@@ -202,7 +202,7 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - the base's cells, unchanged
    * - :doc:`r24_spares_metal_signoff`
-     - whole sign-off of the base and the change with ``--record``; both pass, the Liberty view read-back fails at one port
+     - whole sign-off of the base and the change with ``--record`` and then with ``--release``; both pass, the Liberty view read-back fails at one port
      - +12.5, +12.2
      - 0
      - +3.4, +3.2 (FF, shift)

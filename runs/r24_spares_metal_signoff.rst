@@ -16,6 +16,16 @@ no antenna rules), rebuilt, levels, faults and record not applicable::
 
 The base's sign-off took 85 minutes and the change's 90.
 
+Both were then run again with ``--release``, which applies the release
+bars and compares the main figures with the recorded ones, the base beside
+a CI run and the change after it::
+
+   SIGNOFF PASS crozon_fast_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crozon_fast_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports give ``release: true``, and the record item passed with every
+figure within its bound. They took 90 and 93 minutes.
+
 Figures
 -------
 
@@ -82,8 +92,9 @@ Memory
 ------
 
 ``scripts/memory_watch.py`` sampled every 20 s. The base's sign-off peaked
-at 26.0 GB, about 50 minutes in, and the change's at 20.9 GB. With both and
-the own checks beside them the machine reached 42.0 GB of its 47. Three
+at 26.0 GB, about 50 minutes in, and the change's at 20.9 GB in its first
+run and 26.8 GB in its release run. With both and the own checks beside
+them the machine reached 42.0 GB of its 47. Three
 lanes of sign-offs would therefore run it out of memory, so ``make
 signoff`` takes its six sign-offs in two lanes of three. Run 21 took 188
 minutes for four sign-offs in two lanes, so six in two lanes take about
@@ -92,5 +103,5 @@ minutes for four sign-offs in two lanes, so six in two lanes take about
 What was not run
 ----------------
 
-``make signoff`` from a clean checkout with all six layouts, and the
-release runs with ``--release``, were not run in this record.
+``make signoff`` from a clean checkout with all six layouts was not run
+in this record.

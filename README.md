@@ -28,17 +28,17 @@ its metal and via layers alone ([eco/metal](eco/metal/README.rst);
 [run 23](runs/r23_metal_change.rst)). The change was reviewed before its
 RTL (design review rows 45 to 53), its patch on the base's own nets is
 proved by a solver and mapped to the spares' masters by synthesis, and its
-layout is proved equal to the patched RTL. `signoff run` on both, with
-`--record`, ended in `SIGNOFF PASS` (29 passed each), the frozen check
+layout is proved equal to the patched RTL. `signoff run` on both ended in
+`SIGNOFF PASS`, first with `--record` (29 passed each) and then with
+`--release` (30 passed each, `release: true`, record compared), the frozen check
 holding every base layer, port, pin, the pin order, the outline and the
 clock tree of the change to the base's with no cell added, removed,
 resized or moved ([run 24](runs/r24_spares_metal_signoff.rst)). The
 project's own checks pass on both (8 of 8). Still open: the Liberty views
 of both layouts read `m_axis_tready`'s setup 9.0 ps optimistic at SS
 against the 2 ps that their read-back allows, a fault of the model writer
-that stands in `signoff/pending`; and the release run, one `make signoff`
-of all six layouts from a clean checkout with `--release` on the new ones,
-which has not been made.
+that stands in `signoff/pending`; and one `make signoff` of all six
+layouts from a clean checkout, which has not been made.
 
 Release 1.3 stands as before, signed off. Release 1.3 is the speed grade
 `crozon_fast`: release 1.2's function and RTL with `clk` at 909 ps
@@ -156,11 +156,12 @@ patched RTL.
 
 Open, and stated where they stand:
 
-- Release 1.4's release run has not been made: one `make signoff` from a
+- Release 1.4's whole run has not been made: one `make signoff` from a
   clean checkout of all six layouts, with `--release` on the new ones, and
   its memory peaks and time. The two lanes of three in the Makefile come
-  from run 24's peaks (26.0 GB for one sign-off, 42.0 GB for two side by
-  side); the time of about 270 minutes is an estimate from run 21.
+  from run 24's peaks (26.0 and 26.8 GB for the new layouts' sign-offs,
+  42.0 GB for two side by side); the time of about 270 minutes is an
+  estimate from run 21.
 - The Liberty views of `crozon_fast_spares` and `crozon_fast_metal` give
   `m_axis_tready` a rising setup arc 9.0 ps below the worst path that the
   same tool times on the same database, because the model writer does not
@@ -257,7 +258,7 @@ release 1.0 and the derivative in one, the ECO, the grade and the metal
 change in the other, so that the two new layouts never run side by side
 (`SIGNOFF_LANES`, `SIGNOFF_THREADS`). A memory watch samples
 every sign-off's processes and the machine, and prints each peak at the
-end. The new layouts' sign-offs peaked at 26.0 and 20.9 GB, and two side by
+end. The new layouts' sign-offs peaked at 26.0 and 26.8 GB, and two side by
 side with their own checks took the machine to 42.0 GB of its 47
 ([run 24](runs/r24_spares_metal_signoff.rst)); three at once were killed for
 want of memory before ([run 17](runs/r17_release_1_2.rst)). In two lanes
