@@ -13,9 +13,10 @@ macros and its own power grid fed from package bumps.
 
 <img src="runs/r22_layout.png" width="300" alt="Layout of release 1.4's spare-cell base">
 
-**Status: release 1.4 built, each of its layouts signed off by the sign-off
-command; its release run has not been made, and two view read-backs are
-open.** Release 1.4 has two layouts. `crozon_fast_spares` is the speed grade
+**Status: release 1.4 built, and each of its two layouts passes the sign-off
+command with `--release`; not yet signed off as a whole, since one `make
+signoff` of all six layouts from a clean checkout has not been made and two
+view read-backs are open.** Release 1.4 has two layouts. `crozon_fast_spares` is the speed grade
 built again from synthesis with 98 groups of spare cells (1,372 cells, 1.1%
 of the instances) over every standard-cell region, so that every site lies
 within 20 um of a free spare of each kind ([plan](doc/plan.rst), Spare
