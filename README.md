@@ -243,8 +243,8 @@ spare-cell base's flow through global placement with its early sign-off
 and floorplan check, which also holds the spares to the plan's spread, and
 the lock, design and bench checks of the metal change's patched sources.
 It ends with a line `N passed, N failed` (18 checks). On a clean clone
-of commit 8c587f1 it passed all 18 in 27 minutes, with a whole sign-off
-running beside it on four threads.
+of commit a61f17b it passed all 18 in 22 minutes, and on one of commit
+8c587f1 in 27 minutes with a whole sign-off running beside it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS (about
 three minutes), applies the bypass ECO to its database (about one minute),
