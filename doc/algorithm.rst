@@ -145,14 +145,20 @@ with ``SPACING[n] = round(2 * pi * 4096 / n)``.
 2. The two nearest rings: j is the number of rings k < R with r[k] <= rho.
    j = 0 gives rings (0, min(1, R-1)); j = R gives (max(R-2, 0), R-1);
    otherwise (j-1, j).
-3. The two nearest points on each ring k, as signed arcs from the symbol:
+3. The nearest point on each ring k, as a signed arc from the symbol:
    ``u = wrap16(alpha - phi[k]) * n[k]``, ``f = u mod 65536``,
-   ``ea = (f * L[k] + 32768) >> 16`` and ``eb = ea - L[k]``. The four
-   candidates are (k0, ea0), (k0, eb0), (k1, ea1), (k1, eb1).
-4. Distance of a candidate (k, e): ``dr = clamp(rho - r[k], -2047, 2047)``,
-   ``e' = clamp(e, -2047, 2047)``, ``d2 = dr^2 + e'^2``.
-5. Weight: with ``dmin`` the least of the four distances,
-   ``t = min((d2 - dmin) >> s, 255)`` and
+   ``ea = (f * L[k] + 32768) >> 16``, and ``e0[k] = ea`` when f < 32768,
+   ``e0[k] = ea - L[k]`` otherwise. With ``dr[k] = clamp(rho - r[k], -2047,
+   2047)``, its distance is ``dr[k]^2 + clamp(e0[k], -2047, 2047)^2``. The
+   nearer ring kn is the one whose point has the smaller distance, the
+   even-numbered ring of the pair on a tie, and ko is the other one.
+4. The candidates are the point of ring kn and both its neighbours,
+   (kn, e0[kn]), (kn, e0[kn] - L[kn]) and (kn, e0[kn] + L[kn]), and the
+   point of ring ko, (ko, e0[ko]). Where the pair is one ring (R = 1), the
+   fourth candidate is left out. The distance of a candidate (k, e) is
+   ``d2 = dr[k]^2 + e'^2`` with ``e' = clamp(e, -2047, 2047)``.
+5. Weight: with ``dmin`` the least of the distances, the one of (kn,
+   e0[kn]), ``t = min((d2 - dmin) >> s, 255)`` and
    ``w = (255 - 8 * (t mod 16)) >> (t >> 4)``. The nearest candidate has
    weight 255, so the weights never all vanish, and a gain error of the input
    moves every distance alike.
@@ -163,6 +169,14 @@ B / A is the weighted mean arc over rho, the linearized angle between the
 symbol and its soft expectation. Both are scaled by the same power of two,
 so the ratio is exact, and each symbol counts with a weight between rho and
 twice rho.
+
+For a symbol that lies on a point, the point's two neighbours are equally
+far, weigh the same and cancel in N, so its own ring pulls it nowhere at any
+s. The other ring's point adds a term that depends on where it lies. It is
+zero where the rings' points are aligned and averages out over the points of
+a constellation that is symmetric about an axis (every ring's offset a
+multiple of half its spacing). A correct track is therefore kept by passes 2
+to 4, and a small turn of every symbol moves B with it.
 
 Entry sums
 ~~~~~~~~~~

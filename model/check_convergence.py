@@ -26,7 +26,7 @@ TOLERANCE = {
 
 class Scenario:
     def __init__(self, name, constellation, pilots, symbols, seed, es_n0_db, phase_deg, frequency_hz, linewidth_hz,
-                 expect="converge", gain=1.0):
+                 expect="converge", gain=1.0, desc=None, seeds=None):
         self.name = name
         self.constellation = constellation
         self.pilots = pilots
@@ -38,6 +38,31 @@ class Scenario:
         self.linewidth_hz = linewidth_hz
         self.expect = expect
         self.gain = gain
+        self.desc = desc
+        self.seeds = seeds
+
+
+# Constellations whose outer points lie close together, so that a pull of
+# the soft expectation off a point shows at large weight shifts
+def spread_64apsk(shift):
+    points = [4, 12, 20, 28]
+    return arith.Descriptor(4, shift, [214, 514, 921, 1500], points, [32768 // n for n in points])
+
+
+def aligned_256apsk(shift):
+    return arith.Descriptor(8, shift, [350 + 170 * k for k in range(8)], [32] * 8, [1024] * 8)
+
+
+def on_points_scenarios():
+    """Noise-free frames turned by 0.1 turn at every weight shift, which must
+    come out on the points sent"""
+    result = []
+    for shift in range(arith.MAX_SHIFT + 1):
+        result.append(Scenario("64apsk_on_points_s%d" % shift, None, True, 11142, 20 + shift, None, 36.0, 0.0, 0.0,
+                               expect="on_points", desc=spread_64apsk(shift), seeds=1))
+        result.append(Scenario("256apsk_on_points_s%d" % shift, None, True, 8370, 60 + shift, None, 36.0, 0.0, 0.0,
+                               expect="on_points", desc=aligned_256apsk(shift), seeds=1))
+    return result
 
 
 def scenarios():
@@ -65,7 +90,7 @@ def scenarios():
                  expect="limit"),
         Scenario("256apsk_no_pilots_2khz_limit", "256apsk", False, s256, 13, 24.0, 30.0, 2000.0, 0.0,
                  expect="limit"),
-    ]
+    ] + on_points_scenarios()
 
 
 def phase_error_deg(theta, phase):
@@ -82,19 +107,53 @@ def zero_sum_pass1_track(kinds, starts, sums):
     return phase, slope
 
 
+def bracketing_demap(yi, yq, desc, trace=None):
+    """Demapper of release 1.0: on each ring of the pair the two points that
+    bracket the symbol, which pulls a symbol on a point toward its neighbour"""
+    x, alpha = arith.cordic(4 * yi, 4 * yq)
+    rho = (x * 1244 + 4096) >> 13
+    j = sum(1 for k in range(desc.rings) if desc.radius[k] <= rho)
+    if j == 0:
+        ring_pair = (0, min(1, desc.rings - 1))
+    elif j == desc.rings:
+        ring_pair = (max(desc.rings - 2, 0), desc.rings - 1)
+    else:
+        ring_pair = (j - 1, j)
+    arcs = []
+    distances = []
+    for k in ring_pair:
+        f = (arith.wrap16(alpha - desc.offset[k]) * desc.points[k]) % 65536
+        ea = (f * desc.spacing[k] + 32768) >> 16
+        dr = arith.clamp_arc(rho - desc.radius[k])
+        for e in (ea, ea - desc.spacing[k]):
+            arcs.append(arith.clamp_arc(e))
+            distances.append(dr * dr + arcs[-1] ** 2)
+    dmin = min(distances)
+    weights = []
+    for d2 in distances:
+        t = min((d2 - dmin) >> desc.shift, 255)
+        weights.append((255 - 8 * (t % 16)) >> (t >> 4))
+    total = sum(weights)
+    lead = total.bit_length() - 1
+    return (rho * total) >> lead, sum(w * e for w, e in zip(weights, arcs)) >> lead
+
+
+# Wrong variants: passes, pass 1 track and demapper
 VARIANTS = {
-    "none": (3, arith.pass1_track),
-    "skip-refinement": (0, arith.pass1_track),
-    "zero-sum-arctangent": (3, zero_sum_pass1_track),
+    "none": (3, arith.pass1_track, arith.demap),
+    "skip-refinement": (0, arith.pass1_track, arith.demap),
+    "zero-sum-arctangent": (3, zero_sum_pass1_track, arith.demap),
+    "bracketing-pair": (3, arith.pass1_track, bracketing_demap),
 }
 
 
 def evaluate(scenario, variant):
     frame = channel.make_frame(scenario.constellation, scenario.symbols, scenario.pilots, scenario.seed,
                                scenario.es_n0_db, scenario.phase_deg, scenario.frequency_hz, scenario.linewidth_hz,
-                               scenario.gain)
+                               scenario.gain, scenario.desc)
     desc = frame.descriptor
-    refine_passes, pass1_track = VARIANTS[variant]
+    refine_passes, pass1_track, demap = VARIANTS[variant]
+    arith.demap = demap
     result = model.process_frame(frame.received, scenario.pilots, 0, desc, refine_passes, pass1_track)
     entries = result.entries
     pilot_entries = [e for e, (kind, _, _) in enumerate(entries) if kind == arith.PILOT]
@@ -126,11 +185,13 @@ def evaluate(scenario, variant):
     # hard decisions on the output and with the true phase
     decider = channel.Decider(desc)
     wrong = genie_wrong = count = 0
+    residual = 0.0
     for n, index in enumerate(frame.point_index):
         if index is None:
             continue
         count += 1
         yi, yq = result.output[n]
+        residual += math.degrees(cmath.phase(complex(yi, yq) / frame.sent[n]))
         if decider.decide(complex(yi, yq)) != index:
             wrong += 1
         ideal = complex(*frame.received[n]) * cmath.exp(-1j * frame.phase[n])
@@ -162,6 +223,7 @@ def evaluate(scenario, variant):
         "first_slip": slipped[0] if slipped else None,
         "slipped_slots": len(slipped),
         "half_spacing": half_spacing,
+        "residual": residual / count,
     }
 
 
@@ -174,6 +236,14 @@ def judge(figures):
     excess = figures["ser"] - figures["genie_ser"]
     if excess > TOLERANCE["ser_excess"]:
         problems.append("SER excess %.4f > %.4f" % (excess, TOLERANCE["ser_excess"]))
+
+    # A noise-free frame must come out on its points, within a tenth of the
+    # outer ring's half spacing on average
+    if figures["expect"] == "on_points":
+        if figures["ser"] > figures["genie_ser"]:
+            problems.append("SER %.4f above %.4f with the true phase" % (figures["ser"], figures["genie_ser"]))
+        if abs(figures["residual"]) > figures["half_spacing"] / 10:
+            problems.append("mean residual %.3f deg > %.3f" % (figures["residual"], figures["half_spacing"] / 10))
     return problems
 
 
@@ -186,11 +256,13 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Check that the bit-exact model converges")
     parser.add_argument("--variant", choices=sorted(VARIANTS), default="none",
                         help="run a wrong variant of the method, which must fail: passes 2 to 4 skipped, "
-                             "or the first plan's arctangent of zero sums")
+                             "the first plan's arctangent of zero sums, or release 1.0's bracketing demapper")
     parser.add_argument("--frequency-hz", type=float, default=None,
                         help="override every scenario's frequency offset")
     parser.add_argument("--linewidth-hz", type=float, default=None,
                         help="override every scenario's phase noise linewidth")
+    parser.add_argument("--shift", type=int, default=None,
+                        help="override the weight shift of every scenario of a named constellation")
     parser.add_argument("--only", default=None, help="run only scenarios whose name contains this text")
     parser.add_argument("--seeds", type=int, default=8, help="frames per scenario, each with its own seed")
     parser.add_argument("--jobs", type=int, default=min(12, multiprocessing.cpu_count()))
@@ -203,13 +275,18 @@ def main(argv):
             scenario.frequency_hz = args.frequency_hz
             scenario.name += "_at_%ghz" % args.frequency_hz
             scenario.expect = "converge"
+    if args.shift is not None:
+        selected = [s for s in selected if s.desc is None]
+        for scenario in selected:
+            scenario.desc = channel.descriptor(scenario.constellation, args.shift)
+            scenario.name += "_s%d" % args.shift
     if args.linewidth_hz is not None:
         for scenario in selected:
             scenario.linewidth_hz = args.linewidth_hz
             scenario.name += "_lw%ghz" % args.linewidth_hz
     frames = []
     for scenario in selected:
-        for number in range(args.seeds):
+        for number in range(scenario.seeds or args.seeds):
             frame = copy.copy(scenario)
             frame.seed = scenario.seed + 1000 * number
             frame.name = "%s seed %d" % (scenario.name, frame.seed)
@@ -231,7 +308,8 @@ def main(argv):
             print("  rms by pass: %s deg" % " ".join("%.2f" % v for v in figures["pass_rms"]))
             print("  frame rms %.2f, before the tail rms %.2f max %.2f deg, tail rms %.2f max %.2f deg" % (
                 figures["frame_rms"], figures["rms"], figures["max"], figures["tail_rms"], figures["tail_max"]))
-            print("  SER %.4f, with the true phase %.4f" % (figures["ser"], figures["genie_ser"]))
+            print("  SER %.4f, with the true phase %.4f, mean residual %.3f deg" % (
+                figures["ser"], figures["genie_ser"], figures["residual"]))
             problems = judge(figures)
             if figures["first_slip"] is not None:
                 print("  %d slots off by more than half a point spacing (%.2f deg), first at entry %d" % (

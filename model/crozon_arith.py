@@ -243,15 +243,24 @@ def demap(yi, yq, desc, trace=None):
     else:
         ring_pair = (j - 1, j)
 
-    # two nearest points on each ring
-    candidates = []
+    # nearest point on each ring
+    nearest = []
     for k in ring_pair:
         u = wrap16(alpha - desc.offset[k]) * desc.points[k]
         f = u % 65536
         ea = (f * desc.spacing[k] + 32768) >> 16
-        eb = ea - desc.spacing[k]
-        candidates.append((k, ea))
-        candidates.append((k, eb))
+        e0 = ea if f < 32768 else ea - desc.spacing[k]
+        dr = clamp_arc(rho - radius[k])
+        nearest.append((k, e0, dr * dr + clamp_arc(e0) ** 2))
+
+    # the nearer ring's point and both its neighbours, and the other ring's
+    # point, left out when the pair is one ring
+    even = 0 if ring_pair[0] % 2 == 0 else 1
+    near = even if nearest[even][2] <= nearest[1 - even][2] else 1 - even
+    k, e0, _ = nearest[near]
+    candidates = [(k, e0), (k, e0 - desc.spacing[k]), (k, e0 + desc.spacing[k])]
+    if ring_pair[0] != ring_pair[1]:
+        candidates.append(nearest[1 - near][:2])
 
     # distances
     arcs = []
