@@ -1,7 +1,10 @@
 """Crozon-CPR test case generator"""
 
 import argparse
+import cmath
+import math
 import os
+import random
 import sys
 
 import channel
@@ -62,6 +65,23 @@ def variant_set():
     return [entry0, entry1, entry2, entry3]
 
 
+def ring_geometry_set(rings, shift):
+    """One descriptor of (radius, points) rings, each turned by half its spacing"""
+    config = (shift << 16) | len(rings)
+    words = [(65536 // (2 * points) << 16) | ((points - 1) << 11) | radius for radius, points in rings]
+    return config, words + [0] * (arith.MAX_RINGS - len(words))
+
+
+POINTS_64APSK = [(214, 4), (514, 12), (921, 20), (1500, 28)]
+POINTS_256APSK = [(350 + 170 * k, 32) for k in range(8)]
+
+
+def on_points_set():
+    """64APSK and 256APSK at a weight shift of 12, and 64APSK at 4"""
+    return [ring_geometry_set(POINTS_64APSK, 12), ring_geometry_set(POINTS_256APSK, 12),
+            ring_geometry_set(POINTS_64APSK, 4)]
+
+
 def descriptors_of(entries):
     return [arith.descriptor_from_registers(config, rings) for config, rings in entries]
 
@@ -93,6 +113,50 @@ class FrameSpec:
             self.es_n0_db, self.phase_deg, self.frequency_hz, self.linewidth_hz, self.gain, self.seed)
 
 
+class ExactFrameSpec(FrameSpec):
+    """A frame without noise, turned by a fixed phase, with known symbols of a given amplitude"""
+
+    def __init__(self, name, symbols, descriptor, seed, turn, known_amplitude):
+        super().__init__(name, symbols, True, descriptor, seed, es_n0_db=None, phase_deg=360.0 * turn)
+        self.turn = turn
+        self.known_amplitude = known_amplitude
+
+    def make(self, descriptors):
+        desc = descriptors[self.descriptor]
+        points = channel.descriptor_points(desc)
+        rng = random.Random(self.seed)
+        rotation = cmath.exp(2j * math.pi * self.turn)
+        sent = []
+        kinds = []
+        point_index = []
+        for n in range(self.symbols):
+            _, kind, offset = arith.symbol_position(n, self.pilots)
+            kinds.append(kind)
+            if kind == arith.DATA:
+                index = rng.randrange(len(points))
+                point_index.append(index)
+                sent.append(points[index][0])
+                continue
+
+            # known symbols, and the PLS code as random pi/2-BPSK
+            point_index.append(None)
+            reference = arith.known_reference(kind, offset)
+            if reference is None:
+                s = rng.choice((1, -1))
+                reference = (s, s) if offset % 2 == 0 else (-s, s)
+            sent.append(self.known_amplitude * complex(*reference))
+        received = []
+        for value in sent:
+            value *= rotation
+            received.append((arith.sat12(math.floor(value.real + 0.5)), arith.sat12(math.floor(value.imag + 0.5))))
+        phase = [2 * math.pi * self.turn] * self.symbols
+        return channel.Frame(self.constellation, desc, self.pilots, sent, kinds, point_index, phase, received)
+
+    def describe(self):
+        return "es_n0=none phase=%g freq=0 linewidth=0 known=%d seed=%d" % (
+            self.phase_deg, self.known_amplitude, self.seed)
+
+
 SHORT_SLOTS = 20
 
 
@@ -120,15 +184,26 @@ def check_bypassed(stream):
                 raise SystemExit("frame %d: bypassed output %r for input %r" % (number, output, (yi, yq)))
 
 
+def half_distances_squared(points):
+    """Squared half-distance from each point to the nearest other point"""
+    result = []
+    for index, (value, _, _) in enumerate(points):
+        nearest = min(abs(value - other) ** 2 for number, (other, _, _) in enumerate(points) if number != index)
+        result.append(nearest / 4)
+    return result
+
+
 class Case:
-    def __init__(self, name, registers):
+    def __init__(self, name, registers, points=False):
         self.name = name
         self.registers = registers
         self.descriptors = descriptors_of(registers)
+        self.points = points
         self.beats = []
         self.notes = []
         self.labels = []
         self.changes = []
+        self.made = {}
 
     def write_register(self, address, data):
         """A register write that the next frame's descriptor copy takes"""
@@ -147,6 +222,7 @@ class Case:
         if edit is not None:
             edit(beats)
         self.labels.append((len(self.beats), spec, label))
+        self.made[len(self.beats)] = frame
         self.beats.extend(beats)
         return frame
 
@@ -159,6 +235,34 @@ class Case:
             result.append((number, address, data))
         return result
 
+    def point_lines(self, stream):
+        """Sent point of every output symbol position, one line for each line of output.hex"""
+        lines = []
+        for frame, result in zip(stream.frames, stream.results):
+            made = self.made[frame.first_beat]
+            if list(made.received) != frame.symbols:
+                raise SystemExit("%s: frame at beat %d was not stored as sent" % (self.name, frame.first_beat))
+            points = channel.descriptor_points(made.descriptor)
+            half = half_distances_squared(points)
+            for kind, start, length in result.entries:
+                for group in range((length + model.LANES - 1) // model.LANES):
+                    value = 0
+                    for lane in range(model.LANES):
+                        offset = group * model.LANES + lane
+                        if offset >= length or made.point_index[start + offset] is None:
+                            continue
+                        index = made.point_index[start + offset]
+                        point, ring, number = points[index]
+                        field = (8 | ring) << 56 | number << 48
+                        field |= arith.unsigned(math.floor(point.real + 0.5), 12) << 36
+                        field |= arith.unsigned(math.floor(point.imag + 0.5), 12) << 24
+                        field |= math.floor(half[index])
+                        value |= field << (60 * lane)
+                    lines.append("%075x" % value)
+        if len(lines) != len(stream.beats):
+            raise SystemExit("%s: %d point lines for %d output beats" % (self.name, len(lines), len(stream.beats)))
+        return lines
+
     def write(self, directory):
         os.makedirs(directory, exist_ok=True)
         initial = register_set(self.registers)
@@ -168,6 +272,8 @@ class Case:
         write_hex(os.path.join(directory, "input.hex"), [beat.hex() for beat in self.beats])
         write_hex(os.path.join(directory, "output.hex"), [beat.hex() for beat in stream.beats])
         write_hex(os.path.join(directory, "regs.hex"), ["%03x%08x" % (address, data) for address, data in initial])
+        if self.points:
+            write_hex(os.path.join(directory, "points.hex"), self.point_lines(stream))
         if frame_writes:
             write_hex(os.path.join(directory, "writes.hex"),
                       ["%02x%03x%08x" % (frame, address, data) for frame, address, data in frame_writes])
@@ -420,6 +526,18 @@ def case_bypass_status():
     return case
 
 
+def case_on_points():
+    case = Case("on_points", on_points_set(), points=True)
+    frames = [
+        ("64apsk", channel.normal_symbols("64apsk", True), 0, 1000, "64apsk_shift_12"),
+        ("256apsk", channel.normal_symbols("256apsk", True), 1, 1001, "256apsk_shift_12"),
+        ("64apsk", channel.normal_symbols("64apsk", True), 2, 1000, "64apsk_shift_4_control"),
+    ]
+    for name, symbols, descriptor, seed, label in frames:
+        case.add_frame(ExactFrameSpec(name, symbols, descriptor, seed, 0.1, 636), label=label)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "throughput": case_throughput,
@@ -430,6 +548,7 @@ CASES = {
     "bypass": case_bypass,
     "bypass_write": case_bypass_write,
     "bypass_status": case_bypass_status,
+    "on_points": case_on_points,
 }
 
 

@@ -39,10 +39,11 @@ and ``tb/crozon_tb.sv`` to ``build/crozon_bypass``, and applies every
    ``eco-views``      the ECO's hand-off views and their read-back
    ================== ======================================================
 
-The patched testbench takes a comma-separated list in ``+test``, and runs
-those tests one after another, each from its own power-on. The sign-off
-allows twelve runs, so the new ``bypass`` and ``bypass_write`` tests share
-one run with ``descriptors``. The reference model is extended in place, and
+The testbench takes a comma-separated list in ``+test``, and runs those
+tests one after another, each from its own power-on. The sign-off allows
+twelve runs, so the new ``bypass`` and ``bypass_write`` tests share one run
+with ``descriptors`` and ``on_points``
+(``+test=descriptors,bypass,bypass_write,on_points``). The reference model is extended in place, and
 the new cases are ``bypass`` and ``bypass_write`` in ``tests/cases``.
 
 Release 1.0's ``descriptors`` case wrote bit 31 of ``DESC1_CONFIG`` as one,

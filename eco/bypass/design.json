@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=nopilot",
       "+test=errors",
-      "+test=descriptors,bypass,bypass_write",
+      "+test=descriptors,bypass,bypass_write,on_points",
       "+test=core_reset",
       "+test=lite_reset",
       "+test=resets",

@@ -30,8 +30,8 @@ Testbench
 ---------
 
 The sign-off allows twelve runs, so ``bypass_status`` shares one run with
-``descriptors``, ``bypass`` and ``bypass_write``
-(``+test=descriptors,bypass,bypass_write,bypass_status``). Its case is
+``descriptors``, ``bypass``, ``bypass_write`` and ``on_points``
+(``+test=descriptors,bypass,bypass_write,bypass_status,on_points``). Its case is
 ``bypass_status`` in ``tests/cases``, written by ``model/gen_cases.py``
 (``python3 model/gen_cases.py bypass_status``). The model needed no change,
 because bit 11 follows from each frame's descriptor copy, and every other
