@@ -150,6 +150,10 @@ logic behind it is in reset, and every port accepts one in the first cycle
 after its reset ends. :doc:`interface` (Resets) gives the full effect of
 each reset.
 
+At power-up, hold ``rst_n`` low until ``lite_rst_n`` has been asserted for
+its minimum length: before its first reset the register domain can hold a
+command, which is sent as soon as ``rst_n`` rises.
+
 Port budgets
 ------------
 
@@ -336,11 +340,11 @@ all twelve macros at once. You run it through the registers:
 
 #. Write 1 to bit 1 of ``IRQ_ENABLE`` if you want ``irq`` at the end of the
    run.
-#. Write 1 to bit 0 of ``COMMAND``. The command crosses to the ``clk``
-   domain, so ``STATUS`` bit 0 (BIST running) may take a few ``lite_clk``
-   cycles to rise.
-#. Wait for ``irq`` with ``IRQ_STATUS`` bit 1 (BIST done), or poll until
-   ``STATUS`` bit 0 falls.
+#. Write 1 to bit 0 of ``COMMAND``. ``STATUS`` bit 0 (BIST running) rises
+   once the buffered frames have finished, so under traffic wait for
+   ``IRQ_STATUS`` bit 1 rather than poll bit 0.
+#. Wait for ``irq`` with ``IRQ_STATUS`` bit 1 (BIST done), or, on an idle
+   core, poll until ``STATUS`` bit 0 falls.
 #. Read ``STATUS`` bit 1, which is set when the run passed, and
    ``BIST_FAIL``, whose bits 11:0 mark the macros that failed (0 to 9 the
    frame buffers, 10 the slot sums, 11 the track).

@@ -71,7 +71,7 @@ carries ``frame_start``, and counts each discarded beat as a format error.
 
 A beat counts as at most one format error, whatever its faults (a discarded
 beat, a gap in ``symbol_valid``, a repeated ``frame_start``, whose other
-fields are then ignored, or symbols past entry 128). A frame whose beats
+fields are then ignored, or symbols past entry 127). A frame whose beats
 carry no valid symbol produces no output and is not counted.
 
 The block checks ``slot_start`` on the accepted symbols of entries 0 to 127
@@ -105,13 +105,14 @@ Corrected output
    14:10  ``known``           symbol k is a header or pilot symbol
    15     ``frame_start``     first beat of a frame
    17:16  ``descriptor``      the frame's descriptor index
-   18     ``no_pilots``       the frame has no pilot blocks, so its track
-                              rests on decisions alone
+   18     ``no_pilots``       the frame's ``pilots`` flag is clear, so its
+                              track rests on decisions alone
    ====== =================== =============================================
 
 Each beat carries one group of five symbols as defined in :doc:`algorithm`.
 ``descriptor`` and ``no_pilots`` are set on every beat of the frame,
-``frame_start`` on its first beat only.
+``frame_start`` on its first beat only. Positions whose ``symbol_valid``
+bit is clear carry zero.
 A frame's output begins with its header and keeps the input order. The
 output stream holds every signal stable while ``m_axis_tvalid`` is high and
 ``m_axis_tready`` is low. The output sideband has 19 bits rather than the 18
@@ -126,8 +127,12 @@ read as zero and ignore writes. The slave takes one write and one read at a
 time. A write's address and data may arrive in either order. A read returns
 the registers as they stand in the ``clk`` cycle that ends at the ``lite_clk``
 edge one ``lite_clk`` cycle after its address handshake. All ready outputs
-are low while ``lite_rst_n`` is low. ``irq`` is a level, high while
-any enabled cause is pending.
+are low while ``lite_rst_n`` is low. The two low address bits are
+ignored. Bits that the map does not name read as zero and ignore writes,
+except bits 30:21 of ``DESCn_CONFIG`` (below).
+``irq`` is a level, high while any enabled cause is pending. ``irq`` is
+registered: it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``lite_clk``
+cycle later.
 
 .. table:: Register map
 
@@ -142,12 +147,16 @@ any enabled cause is pending.
                                       3 format error, 4 core reset seen
    0x010    ``IRQ_ENABLE``       RW   the same bits; reset value 0
    0x014    ``BIST_FAIL``        RO   bits 11:0, one for each macro, set when it failed
-                                      the last BIST run (0 to 9 frame buffers, 10 slot
-                                      sums, 11 track)
+                                      the last finished BIST run (0 to 9 frame
+                                      buffers, 10 slot sums, 11 track)
    0x018    ``FRAME_COUNT``      RO   frames output
    0x01C    ``SLOT_ERRORS``      RO   frames with a slot-mark error
    0x020    ``FORMAT_ERRORS``    RO   format errors
-   0x024    ``TURNAROUND_MAX``   RO   longest pass turnaround in ``clk`` cycles
+   0x024    ``TURNAROUND_MAX``   RO   longest pass turnaround in ``clk`` cycles,
+                                      cleared with the counters. Cycles in which
+                                      pass 5 waits for room at the output count, so
+                                      the limit of 60 holds while ``m_axis_tready``
+                                      stays high
    0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s,
                                       bit 31 bypass (release 1.1)
    0x104    ``DESC0_RING0``      RW   bits 10:0 radius, 15:11 points minus 1, 31:16 offset
@@ -163,14 +172,15 @@ any enabled cause is pending.
    bits   field
    ====== =====================================================
    0      BIST running
-   1      last BIST run passed
-   2      input held for a BIST run
+   1      the last finished BIST run passed
+   2      a BIST start has reached the core: the input is held from the
+          next frame boundary until the run ends
    3      core in reset (``rst_n`` low at the last ``lite_clk`` edge)
    5:4    descriptor index of the frame in process
    6      a frame is in process
-   7      the frame in process has no pilots
-   9:8    descriptor index of the buffered frame
-   10     a buffered frame waits
+   7      the frame in process has its ``pilots`` flag clear
+   9:8    its descriptor index (bit 10 set), zero otherwise
+   10     a frame received in full waits for pass 1
    11     the frame in process is bypassed (``crozon_fast_metal``
           only, see Bypass status)
    ====== =====================================================
@@ -222,8 +232,9 @@ is taken in the ``clk`` cycle after that. At the ports, a write of
    ================================================ ==========================
 
 The two bounds on an idle core hold where the frame's last word is full,
-that is where its length is a multiple of ten symbols. Where the last word
-holds fewer, as for the longest frame of 11,142 symbols, pass 1 starts one
+that is where the length of its last entry is a multiple of ten symbols.
+Where the last word holds fewer, as for a frame of 1,570 symbols with
+pilots, pass 1 starts one
 cycle later and both bounds move by one: a write accepted at most three
 ``clk`` cycles after the last input beat applies, and one accepted four or
 more cycles after it does not.
@@ -308,7 +319,9 @@ Resets
                                         ``IRQ_STATUS`` bit 4 is set
    ``lite_rst_n`` alone  2 ``lite_clk`` registers and pending commands return to their
                          cycles         reset values; frames in process continue with
-                                        their descriptor copy
+                                        their descriptor copy; ``STATUS``,
+                                        ``BIST_FAIL``, the counters and
+                                        ``TURNAROUND_MAX`` keep the core's values
    both                  the longer     everything returns to its reset state
    ===================== ============== =================================================
 
@@ -321,8 +334,10 @@ Events between the clocks
 
 Commands and done events cross as toggle pairs. While either reset pin is
 low, the receiving end copies the sending end and raises no event. A command
-written while ``rst_n`` is low is kept pending in the register domain and sent
-after ``rst_n`` rises. A BIST start that has already reached the core is
+is pending while ``COMMAND`` reads it. One still pending when ``rst_n`` falls,
+or written while ``rst_n`` is low, is sent after ``rst_n`` rises. A BIST start
+that ``COMMAND`` no longer reads has reached the core. A BIST start that has
+reached the core is
 aborted by a later ``rst_n`` like any running BIST, with no done event. A done event raised within one ``clk`` cycle before
 ``rst_n`` is asserted can be lost, and ``IRQ_STATUS`` bit 4 then shows that the
 core was reset.
