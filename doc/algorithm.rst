@@ -172,11 +172,18 @@ twice rho.
 
 For a symbol that lies on a point, the point's two neighbours are equally
 far, weigh the same and cancel in N, so its own ring pulls it nowhere at any
-s. The other ring's point adds a term that depends on where it lies. It is
-zero where the rings' points are aligned and averages out over the points of
-a constellation that is symmetric about an axis (every ring's offset a
-multiple of half its spacing). A correct track is therefore kept by passes 2
-to 4, and a small turn of every symbol moves B with it.
+s. The other ring's point adds a term that depends on where that point lies.
+The term is zero where the rings' points are aligned, and it cancels over
+the points of a constellation in which every ring's offset, less one angle
+common to all rings, is a multiple of half its spacing, since every point
+then has a mirror image. On such a constellation a noise-free frame whose
+pilots give its phase exactly comes out on its points at every s. The
+CORDIC's rounding can break the mirror: with the radii of the model
+channel's 64APSK and ring 1 turned so that ring 0's points lie midway
+between its points, a noise-free frame ends 0.08 of the outer ring's half
+spacing off at s = 13.
+On other constellations the term can move a track off its points at large s
+(Limits of the method).
 
 Entry sums
 ~~~~~~~~~~
@@ -232,6 +239,17 @@ near that bound, and at an Es/N0 of 24 dB a 256APSK frame without pilots
 holds to about 775 Hz (no slip in 20 frames) and slips in most frames at
 950 Hz (14 of 20). Such frames are marked in the output sideband and in the
 status register. The model's convergence check records these figures.
+
+The detector's gain, the change of B / A with a small turn of every symbol,
+stays near one while ``L[k]^2 >> s`` is at least 64 on every ring. At larger
+s the neighbours' weights change as the symbol moves along its ring, and the
+gain falls to about a tenth where ``L[k]^2 >> s`` is near 30, so passes 2 to
+4 then correct a track only slowly and frames without pilots follow a
+frequency offset badly. Choose s within that bound: s <= 10 for the 64APSK
+and s <= 7 for the 256APSK of the model's channel, which use 9 and 7. A
+constellation whose rings' offsets are not multiples of half their spacing
+can also end off its points at large s: a 4+8 one with a noise of 10 per
+component ended 0.02 turn off at s = 14, and on its points at s <= 9.
 
 The tail after the last pilot block follows the last segment's slope, so
 strong phase noise can slip it: at 24 dB and 5 kHz, 1 of 100 frames slipped

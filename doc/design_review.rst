@@ -30,6 +30,14 @@ RTL; rows 50 to 53 are cases that showed no fault. Bench runs of the change
 are named by their ``+test`` argument in the bench as ``eco/metal/tb.patch``
 changes it.
 
+Rows 54 to 62 come from two reviews of the mended soft demapper, each by a
+reviewer with no part in it who had the requirements, the plan, the
+algorithm page and the model, and worked the cases in the model without
+reading the RTL. The first review took the form with three candidates on
+each ring; its row 54 led to the form that the specification now has, with
+three candidates on the nearer ring and one on the other, which the second
+review took. Rows 59 to 62 are cases that showed no fault in the second.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 4 32 8 32 24
@@ -304,3 +312,48 @@ changes it.
      - none
      - The copy and bit 11 keep their value, which is always the one that pass 5 uses, and bits 6 and 11 fall while the beats are still inside the block.
      - bench ``bypass_status``
+   * - 54
+     - Three candidates on each ring cost 1,543 cells and 140 registers more per demapper lane than the first specification (synthesis of one lane), which filled 58.4% of the frozen outline less the macros against the target of 54% +- 2.
+     - high
+     - The nearer ring gives its point and both its neighbours and the other ring its point alone. A lane then costs 595 cells and 68 registers more, and the model gave the same accuracy in noise-free and noisy frames at every s.
+     - own ``utilization`` and sign-off ``size`` on every layout
+   * - 55
+     - The detector's gain falls at large s, to about a tenth where ``L[k]^2 >> s`` is near 30: a symbol turned by 0.002 turn off an outer 64APSK point at s = 12 gives B against the turn, and at s = 11 and 12 the model's convergence check fails 11 of 96 frames. The old form was worse there.
+     - medium
+     - The algorithm page states the effect and the bound ``L[k]^2 >> s`` of at least 64 on every ring (s <= 10 for the channel's 64APSK, s <= 7 for its 256APSK), and the register map points to it.
+     - model check ``check_convergence.py`` at the constellations' own s, and the weight-shift table of the model's notes
+   * - 56
+     - No fixed demapper vector had a tie between the two rings' points, which now decides the candidates and changes the result at s >= 12.
+     - low
+     - Three such symbols (64APSK, and 256APSK with the even ring outside and inside the pair) join the fixed vectors.
+     - the model's demapper vectors against one lane (run 25)
+   * - 57
+     - The page said the other ring's term averages out over a symmetric constellation. The CORDIC's rounding breaks the mirror where a ring's points lie midway between the next ring's (0.08 of the outer half spacing at s = 13), and a constellation without the mirror ends 0.02 turn off at s = 14.
+     - low
+     - The page states the condition on the offsets, the residual and the limit at large s.
+     - bench ``on_points``, model check ``on_points`` scenarios
+   * - 58
+     - The page called the other ring's term small. At s >= 19 a symbol on a 64APSK ring-1 point is pulled by 0.84 of the outer ring's half spacing, and only the average over the points cancels.
+     - low
+     - The page no longer calls it small, and says where it cancels.
+     - model check ``on_points`` scenarios (s up to 31)
+   * - 59
+     - Symbols on a point, midway, at f = 32767 and 32768 and at the wrap, rings of one and two points, arcs at the clamp, one ring (R = 0 and 1), s = 0 and 31.
+     - none
+     - B is zero on a point and odd about it within 1 LSB at every s; W stays at most 1020 and l from 7 to 9; the page and the model agree on 300,038 cases.
+     - the model's demapper vectors against one lane (run 25)
+   * - 60
+     - Noise of 10, 20 and 40 per component on four constellations, frames with pilots turned by 0.1 turn, every s from 0 to 31.
+     - none
+     - The mean residual stays under 0.013 of the outer half spacing, and the symbol error rate within 0.0007 of that at the true phase.
+     - model check, bench ``on_points``
+   * - 61
+     - The limits of frames without pilots and of the tail under phase noise.
+     - none
+     - As stated: no slip in 20 frames at 775 Hz, 14 of 20 at 950 Hz, and 1 and 6 of 100 frames at 50 and 100 Hz of linewidth.
+     - model check (limit runs, run 25)
+   * - 62
+     - The turnaround and the longest frame.
+     - none
+     - The demapper lies outside the turnaround, and its latency stays at 11 cycles.
+     - bench ``throughput``, ``TURNAROUND_MAX``

@@ -157,7 +157,9 @@ cycle later.
                                       pass 5 waits for room at the output count, so
                                       the limit of 60 holds while ``m_axis_tready``
                                       stays high
-   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s,
+   0x100    ``DESC0_CONFIG``     RW   bits 3:0 ring count, bits 20:16 weight shift s
+                                      (keep ``L^2 >> s`` at 64 or more on every ring,
+                                      :doc:`algorithm`, Limits of the method),
                                       bit 31 bypass (release 1.1)
    0x104    ``DESC0_RING0``      RW   bits 10:0 radius, 15:11 points minus 1, 31:16 offset
    ...      ...                  ...  rings 1 to 7 at 0x108 to 0x120

@@ -505,6 +505,12 @@ def demap_edge_cases():
     # ties in the least distance
     for desc in (apsk64, apsk256, Descriptor(4, 0, radius, points, offset)):
         cases.append(tied_symbol(desc, rng) + (desc,))
+
+    # ties between the two rings' points, where the even ring is the nearer
+    # one, with the even ring outside and inside the pair
+    wide64 = Descriptor(apsk64.rings, 12, radius, points, offset)
+    wide256 = Descriptor(apsk256.rings, 12, apsk256.radius, apsk256.points, apsk256.offset)
+    cases += [(-779, 80, wide256), (-1217, 195, wide256), (-358, 50, wide64)]
     return cases
 
 
