@@ -546,7 +546,7 @@ proc legalize_new {} {
 # Route again every net whose pins changed or whose cells moved since STATE,
 # and stop on overflow or on a routing violation
 proc route_changes {state round} {
-    global block out signal_layers vt_flavors
+    global block out signal_layers vt_flavors eco_overflow_most
     lassign $state cells_before nets_before
     lassign [layout_state] cells_after nets_after
     set moved {}
@@ -566,9 +566,15 @@ proc route_changes {state round} {
     }
     puts "functional_eco: round $round, [dict size $moved] cells new, resized or moved, [llength $touched] nets to route again"
 
+    # A few tracks of overflow in one gcell are left to detailed routing,
+    # which judges them by its violations below. On the base with wide
+    # clock wires the patch's route overflowed by one track in a gcell that
+    # detailed routing could fill to 73%.
     set overflow [route_globally $out/eco_congestion.rpt -end_incremental]
     puts "functional_eco: round $round, global route overflow $overflow"
-    if {$overflow > 0} { error "functional_eco: global route overflows by $overflow tracks, see $out/eco_congestion.rpt" }
+    if {$overflow > $eco_overflow_most} {
+        error "functional_eco: global route overflows by $overflow tracks, see $out/eco_congestion.rpt"
+    }
 
     filler_placement [fill_masters $vt_flavors]
     global_connect
@@ -579,6 +585,26 @@ proc route_changes {state round} {
     puts "functional_eco: round $round, $violations violations after detailed routing"
     if {$violations > 0} { error "functional_eco: $violations detailed routing violations, see $out/eco_drc.rpt" }
     return $touched
+}
+
+# Put a delay cell in front of each register pin that misses hold at the
+# fast corner. Hold repair over the whole layout put 626 buffers on paths
+# that the patch never touched to mend one input of the patch by 0.7 ps.
+# Output ports are left out, since the sign-off judges their paths.
+proc mend_hold {} {
+    global eco_hold_margin eco_name hold_cells
+    set mended 0
+    foreach end [find_timing_paths -path_delay min -scene fast -slack_max $eco_hold_margin \
+                     -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+            -buffer_name ${eco_name}_hold -net_name ${eco_name}_hold
+        puts [format "functional_eco: delay cell in front of %s, hold %.1f ps" $name [get_property $end slack]]
+        incr mended
+    }
+    if {$mended == 0} { error "functional_eco: hold misses only at ports, which no delay cell here mends" }
 }
 
 # Place and route the patch
@@ -601,11 +627,15 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
     if {$hold < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+        mend_hold
     }
     legalize_new
     set rerouted [lsort -unique [concat $rerouted [route_changes $state 2]]]
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set setup [worst_slack -max -scene slow]
+    set hold [worst_slack -min -scene fast]
+    puts "functional_eco: repaired layout, setup WNS [format %.1f $setup] ps at slow, hold WNS [format %.1f $hold] ps at fast"
+    if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} { error "functional_eco: the repair left a miss" }
 }
 set antennas [check_antennas -report_file $out/eco_antenna.rpt]
 puts "functional_eco: $antennas antenna violations"

@@ -20,28 +20,29 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     # the gates of the released cones that the patch replaces, left dead and
     # removed (the ECO stage lists them in eco_removed.txt)
-    "_106210_", "_129629_", "_146554_", "_146555_", "_149650_", "_149660_", "_149661_", "_149664_",
-    "_149665_", "_149669_", "_149671_", "_154275_", "_154276_", "_154277_", "_154278_", "_154279_",
-    "_154280_", "_154281_", "_154282_", "rebuffer20563", "rebuffer23251", "rebuffer23267", "rebuffer23268", "rebuffer23271",
-    "rebuffer23274", "rebuffer23277", "rebuffer23280", "rebuffer23281", "rebuffer23282", "rebuffer24286", "rebuffer24287", "rebuffer24288",
-    "rebuffer24289", "rebuffer25961", "rebuffer25962", "rebuffer25963", "rebuffer25964", "rebuffer25965", "rebuffer25966", "rebuffer25967",
-    "rebuffer25968", "rebuffer25969", "rebuffer25970", "rebuffer25971", "rebuffer25972", "rebuffer25973", "rebuffer25974", "rebuffer25975",
-    "rebuffer25976", "rebuffer25977", "rebuffer25978", "rebuffer25979", "rebuffer25980", "rebuffer25981", "rebuffer25982", "rebuffer25983",
-    "rebuffer25984", "rebuffer25985", "rebuffer25986", "rebuffer25987", "rebuffer25988", "rebuffer25989", "rebuffer25990", "remap25224",
-    "remap25225", "remap25237", "remap25244", "remap25245", "remap25246", "remap25247", "remap25248", "remap25249",
-    "remap25250", "remap25251", "remap25252", "remap25253", "remap25254", "remap25255",
+    "_116846_", "_116847_", "_139553_", "_139554_", "_153776_", "_154893_", "_154895_", "_155953_",
+    "_155954_", "_155957_", "rebuffer15639", "rebuffer19876", "rebuffer22981", "rebuffer24053", "rebuffer24054", "rebuffer25695",
+    "rebuffer25696", "rebuffer25697", "rebuffer25698", "rebuffer25699", "rebuffer25700", "rebuffer25701", "rebuffer25702", "rebuffer25703",
+    "rebuffer25704", "rebuffer25705", "rebuffer25707", "rebuffer25708", "rebuffer25709", "rebuffer25710", "rebuffer25711", "rebuffer25712",
+    "rebuffer25713", "rebuffer25714", "rebuffer25715", "rebuffer25716", "rebuffer25717", "rebuffer25718", "rebuffer25719", "rebuffer25720",
+    "rebuffer25721", "rebuffer25722", "rebuffer25723", "rebuffer25724", "rebuffer25725", "rebuffer25726", "rebuffer25727", "rebuffer25728",
+    "rebuffer25729", "rebuffer25730", "rebuffer25731", "rebuffer8808", "rebuffer9085", "remap25118", "remap25119", "remap25120",
+    "remap25121", "remap25122", "remap25123", "remap25124", "remap25125", "remap25126", "remap25127", "remap25128",
+    "remap25145", "remap25146", "remap25147", "remap25148", "remap25149", "remap25150", "remap25151", "remap25152",
+    "remap25153", "remap25154", "remap25155", "remap25156", "remap25157",
     # the frame's bypass copy and its place in the group pipeline, new sinks
     # of the clock tree
     "u_control.frame_bypass*", "u_control.stage_bypass*",
 ]
 reason = "the bypass patch removes the dead gates of the cones it replaces and adds five registers on existing clock leaves"
 
-# Size of the patch: 5 registers and 81 gates whose structure the layout
-# lacks, 78 dead gates, and 245 nets with new pins with about as many again
-# that the router reroutes beside them; the record derives each bound
+# Size of the patch: 5 registers and 87 gates whose structure the layout
+# lacks, one delay cell for the hold of a new register, 77 dead gates, and
+# 268 nets with new pins and beside them that the router reroutes; each
+# bound leaves a few cells for a rebuilt base
 [[goal]]
 figure = "cells_added"
-max = 90
+max = 95
 
 [[goal]]
 figure = "cells_removed"

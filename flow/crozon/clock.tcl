@@ -15,6 +15,15 @@ set clock_max_skew 30
 # 50 to 60 ps there.
 set clock_buffer_distance 50
 
+# Long tree nets
+# The tree builder aims at the slew limit on the register pins alone. With
+# the demapper of three candidates on the nearer ring, two second-level
+# buffers read 60.4 and 60.5 ps at their inputs at SS in the extracted
+# layout, behind one long tree net without a routing rule. Every tree net
+# that reaches further than the buffer spacing therefore gets wires of
+# twice the width and spacing, as the spare-cell base's tree does.
+set clock_wide_reach $clock_buffer_distance
+
 # Delay buffers
 # Buffers of about this delay (ps) at SS go in one at a time at the root of
 # the register tree and of lite_clk, up to this many.

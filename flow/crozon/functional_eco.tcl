@@ -24,3 +24,7 @@ set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 # touched.
 set eco_setup_margin 0
 set eco_hold_margin 0
+
+# Global route overflow, in tracks, that the patch's route may leave to
+# detailed routing, whose violations then decide
+set eco_overflow_most 2
