@@ -12,17 +12,12 @@ set clock_max_skew 30
 # carries at most about 100 um of wire, over which a BUFx12f kept its loads
 # under 46 ps at SS in the extracted layout of run 5, against the 60 ps
 # clock-path limit of the constraints. Nets with 120 um or more reached
-# 50 to 60 ps there.
-set clock_buffer_distance 50
-
-# Long tree nets
-# The tree builder aims at the slew limit on the register pins alone. With
-# the demapper of three candidates on the nearer ring, two second-level
-# buffers read 60.4 and 60.5 ps at their inputs at SS in the extracted
-# layout, behind one long tree net without a routing rule. Every tree net
-# that reaches further than the buffer spacing therefore gets wires of
-# twice the width and spacing, as the spare-cell base's tree does.
-set clock_wide_reach $clock_buffer_distance
+# 50 to 60 ps there. With the demapper of three candidates on the nearer
+# ring, 50 um left one second-level net of 102 um whose four buffers read
+# 60.5 ps at SS, set by the wire and not by its driver. At 48 um the worst
+# tree pin reads 50.2 ps (run 25). Wide wires on that net, from the tree
+# stage or an ECO, routed it with more jogs and gave 69 to 73 ps.
+set clock_buffer_distance 48
 
 # Delay buffers
 # Buffers of about this delay (ps) at SS go in one at a time at the root of
