@@ -635,6 +635,20 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     set setup [worst_slack -max -scene slow]
     set hold [worst_slack -min -scene fast]
     puts "functional_eco: repaired layout, setup WNS [format %.1f $setup] ps at slow, hold WNS [format %.1f $hold] ps at fast"
+
+    # Add delay cells until hold holds, a round at a time
+    for {set round 3} {$hold < $eco_hold_margin && $setup >= $eco_setup_margin && $round <= 6} {incr round} {
+        set state [layout_state]
+        remove_fillers
+        global_route -start_incremental
+        mend_hold
+        legalize_new
+        set rerouted [lsort -unique [concat $rerouted [route_changes $state $round]]]
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        set setup [worst_slack -max -scene slow]
+        set hold [worst_slack -min -scene fast]
+        puts "functional_eco: round $round, setup WNS [format %.1f $setup] ps at slow, hold WNS [format %.1f $hold] ps at fast"
+    }
     if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} { error "functional_eco: the repair left a miss" }
 }
 set antennas [check_antennas -report_file $out/eco_antenna.rpt]

@@ -21,24 +21,24 @@ except = [
     # the gates of the released cones that the patch replaces, left dead and
     # removed (the ECO stage lists them in eco_removed.txt)
     "_116846_", "_116847_", "_139553_", "_139554_", "_153776_", "_154893_", "_154895_", "_155953_",
-    "_155954_", "_155957_", "rebuffer15639", "rebuffer19876", "rebuffer22981", "rebuffer24053", "rebuffer24054", "rebuffer25695",
-    "rebuffer25696", "rebuffer25697", "rebuffer25698", "rebuffer25699", "rebuffer25700", "rebuffer25701", "rebuffer25702", "rebuffer25703",
-    "rebuffer25704", "rebuffer25705", "rebuffer25707", "rebuffer25708", "rebuffer25709", "rebuffer25710", "rebuffer25711", "rebuffer25712",
-    "rebuffer25713", "rebuffer25714", "rebuffer25715", "rebuffer25716", "rebuffer25717", "rebuffer25718", "rebuffer25719", "rebuffer25720",
-    "rebuffer25721", "rebuffer25722", "rebuffer25723", "rebuffer25724", "rebuffer25725", "rebuffer25726", "rebuffer25727", "rebuffer25728",
-    "rebuffer25729", "rebuffer25730", "rebuffer25731", "rebuffer8808", "rebuffer9085", "remap25118", "remap25119", "remap25120",
-    "remap25121", "remap25122", "remap25123", "remap25124", "remap25125", "remap25126", "remap25127", "remap25128",
-    "remap25145", "remap25146", "remap25147", "remap25148", "remap25149", "remap25150", "remap25151", "remap25152",
-    "remap25153", "remap25154", "remap25155", "remap25156", "remap25157",
+    "_155954_", "_155957_", "rebuffer15639", "rebuffer19876", "rebuffer23012", "rebuffer23954", "rebuffer23955", "rebuffer25787",
+    "rebuffer25788", "rebuffer25789", "rebuffer25790", "rebuffer25791", "rebuffer25792", "rebuffer25793", "rebuffer25794", "rebuffer25795",
+    "rebuffer25796", "rebuffer25797", "rebuffer25799", "rebuffer25800", "rebuffer25801", "rebuffer25802", "rebuffer25803", "rebuffer25804",
+    "rebuffer25805", "rebuffer25806", "rebuffer25807", "rebuffer25808", "rebuffer25809", "rebuffer25810", "rebuffer25811", "rebuffer25812",
+    "rebuffer25813", "rebuffer25814", "rebuffer25815", "rebuffer25816", "rebuffer25817", "rebuffer25818", "rebuffer25819", "rebuffer25820",
+    "rebuffer25821", "rebuffer25822", "rebuffer25823", "rebuffer8808", "rebuffer9085", "remap25166", "remap25167", "remap25171",
+    "remap25172", "remap25173", "remap25174", "remap25175", "remap25176", "remap25177", "remap25197", "remap25198",
+    "remap25199", "remap25200", "remap25201", "remap25202", "remap25203", "remap25204", "remap25205", "remap25206",
+    "remap25207", "remap25208", "remap25209", "remap25210", "remap25211",
     # the frame's bypass copy and its place in the group pipeline, new sinks
     # of the clock tree
     "u_control.frame_bypass*", "u_control.stage_bypass*",
 ]
 reason = "the bypass patch removes the dead gates of the cones it replaces and adds five registers on existing clock leaves"
 
-# Size of the patch: 5 registers and 87 gates whose structure the layout
-# lacks, one delay cell for the hold of a new register, 77 dead gates, and
-# 268 nets with new pins and beside them that the router reroutes; each
+# Size of the patch: 5 registers and 85 gates whose structure the layout
+# lacks, three delay cells for the hold of a new register, 77 dead gates,
+# and 270 nets with new pins and beside them that the router reroutes; each
 # bound leaves a few cells for a rebuilt base
 [[goal]]
 figure = "cells_added"
