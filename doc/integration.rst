@@ -7,8 +7,9 @@ and the LLR stage. It abuts both neighbours along its south edge and takes
 its supply from bumps on a 50 um grid over the whole block. This page gives
 what the chip must provide at the block's pins and bumps. The ports and
 registers are specified in :doc:`interface`. Figures from the layout come
-from the release run (:doc:`../runs/r13_release`), whose whole sign-off
-passed.
+from run 25 (:doc:`../runs/r25_demapper_mend`) where the text names it, and
+otherwise from the release run (:doc:`../runs/r13_release`), whose whole
+sign-off passed.
 
 Release 1.1
 -----------
@@ -18,15 +19,16 @@ Bypass) by an ECO on release 1.0's routed layout. The outline, the pins and
 their order, the bumps, the supply grid, the placement of every cell that
 the patch did not replace and the clock tree are those of release 1.0, so a
 floorplan built for release 1.0 takes release 1.1 unchanged. The patch adds
-86 cells and removes 78 in pass control, and the sign-off's slack, power
-and IR figures are those of release 1.0 within their rounding
-(:doc:`../runs/r14_bypass_eco`). Take the release 1.1 views from
-``build/crozon_bypass/views/``, which ``make eco-views`` writes with the
-same names as release 1.0's in ``build/crozon/views/``. The netlist, SPEF,
+93 cells (87 gates, 5 registers and a delay cell for hold) and removes 77 in
+pass control (run 25). The sign-off's slack, power and IR figures are those
+of release 1.0 within their rounding (:doc:`../runs/r14_bypass_eco`). Take
+the release 1.1 views from ``build/crozon_bypass/views/``, which ``make
+eco-views`` writes with the same names as release 1.0's in
+``build/crozon/views/``. The netlist, SPEF,
 GDS, Liberty models and scan chain table change, and the mean clock
 arrival in the SDC views moves by 0.2 ps at most. The LEF abstract does not
-change. Five ``clk`` flops join the scan chains, one each in chains 5
-and 8 to 11, which then hold 1,045 flops.
+change. Five ``clk`` flops join the scan chains, one each in chains 10 to
+14, which then hold 1,067 flops as chains 0 to 9 do (run 25).
 
 Release 1.2
 -----------
@@ -40,9 +42,9 @@ built for release 1.0 takes it with the same LEF pins. Everything inside
 the outline is laid out anew. Take its views from
 ``build/crozon_low_power/views/``, which ``make lp-views`` writes with the
 same names as release 1.0's. The netlist, SPEF, GDS, Liberty models, scan
-chain table and the mean clock arrival in the SDC views change. Chains 0 to
-4 hold 1,045 ``clk`` flops, chains 5 to 14 hold 1,044, and chain 15 the
-1,276 ``lite_clk`` flops. The block takes
+chain table and the mean clock arrival in the SDC views change. Every
+``clk`` chain holds 1,067 flops and chain 15 the 1,276 ``lite_clk`` flops
+(run 25). The block takes
 135.6 mW at peak load against 175.6 mW (an estimate), and its supply
 current falls in proportion; the bumps and the grid are release 1.0's.
 
@@ -112,17 +114,17 @@ allowance. The skew that the paths between the clocks would tolerate beyond
 it has not been measured.
 
 The clock pins are timed with a BUFx4 driver (BUFx2 in shift mode), and the
-clock paths inside the block are held to a 60 ps slew. The release run
-measured the mean clock arrival at the registers, counted from the pins, as
-follows.
+clock paths inside the block are held to a 60 ps slew. Run 25 measured the
+mean clock arrival at the registers of release 1.0, counted from the pins,
+as follows.
 
-.. table:: Mean clock arrival at the registers, functional mode (release run)
+.. table:: Mean clock arrival at the registers, functional mode (run 25)
 
    ============ ======== ======== ========
    clock        SS       TT       FF
    ============ ======== ======== ========
-   ``clk``      384 ps   295 ps   245 ps
-   ``lite_clk`` 391 ps   294 ps   240 ps
+   ``clk``      414.6 ps 315.2 ps 259.3 ps
+   ``lite_clk`` 420.4 ps 316.5 ps 257.9 ps
    ============ ======== ======== ========
 
 Resets
@@ -290,10 +292,10 @@ under those pads and the IR analysis feeds the grid there.
 The specification allows a static drop of 3% per rail at 1.25 times
 peak-load power. The block's drop is counted from the bumps, so any drop in
 the package and bumps adds to it, and the chip may use only what the block
-leaves. The project's own IR check on the release layout found 1.27% on VDD
-and 1.32% on VSS at 1.25 times peak (:doc:`ir_analysis`), so about 1.7% of
-the supply is left to the chip on each rail. These figures rest on the
-stated macro powers and are estimates.
+leaves. The project's own IR check (:doc:`ir_analysis`) on release 1.0's
+layout in run 25 found 1.33% on VDD and 1.35% on VSS at 1.25 times peak, so
+about 1.7% of the supply is left to the chip on each rail. These figures
+rest on the stated macro powers and are estimates.
 
 Power
 -----
@@ -320,11 +322,11 @@ Scan
 ----
 
 Full scan has 16 chains, each within one clock domain. Chains 0 to 14 hold
-the 15,660 ``clk`` flops, 1,044 each (15,665 in release 1.1, with 1,045 in
-chains 5 and 8 to 11), and chain 15 holds the 1,276
-``lite_clk`` flops, so a full load takes 1,276 shift cycles. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``, and the order of its flops is given
-in the scan chain table in the hand-off views.
+the 16,000 ``clk`` flops, 1,067 in chains 0 to 9 and 1,066 in chains 10 to
+14 (16,005 in release 1.1, 1,067 in every chain), and chain 15 holds the
+1,276 ``lite_clk`` flops, so a full load takes 1,276 shift cycles (run 25).
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the order of its
+flops is given in the scan chain table in the hand-off views.
 
 To shift, hold ``scan_en`` high and run both clocks at 100 MHz with their
 rising edges aligned. In shift mode every scan port, ``scan_en`` and every

@@ -50,7 +50,7 @@ ends with ``IR_125 PASS`` or ``IR_125 FAIL``.
 The tables and the two drop maps on this page are generated from a fresh run
 of the check. You must name the run record that they belong to::
 
-   make ir-page IR_RUN=r13_release
+   make ir-page IR_RUN=r25_demapper_mend
 
 This writes ``doc/ir_figures.inc``, ``doc/ir_vdd.png`` and
 ``doc/ir_vss.png``. Regenerate them, with the new record's name, whenever the
@@ -66,9 +66,10 @@ counted on its own.
 
 .. include:: ir_figures.inc
 
-In the release run both rails peaked at the same leaf buffer of the clock
-tree in the south strip, east of the track macro, between bumps of either
-net. Both drops were below half the limit. ``make signoff`` regenerates
+In run 25 both rails peaked at clock tree buffers in the south strip, VDD
+at a leaf buffer east of the track macro and VSS at an upper buffer west of
+it, 35 and 43 um from the nearest bump of their net. Both drops were below
+half the limit. ``make signoff`` regenerates
 these tables and maps from its own layout.
 
 The sign-off
@@ -76,10 +77,10 @@ The sign-off
 
 The sign-off's ``ir`` check solves the same grid at peak power against the
 specification's 2.4%. It adds the stated macro powers to what the SRAM views
-give instead of replacing it, so it counts 118.1 mW in the macros and
-175.6 mW in all at peak. In the release run it read 1.30% on VDD (9.09 mV,
-at the track macro) and 1.04% on VSS. At 1.25 times that power the VDD drop
-would be about 1.6%, which also meets the limit. All of these figures are
+give instead of replacing it, and counts 179.4 mW in all at peak. In run 25
+it read 1.31% on VDD (9.17 mV, at the track macro) and 1.10% on VSS. At
+1.25 times that power the VDD drop would be about 1.6%, which also meets
+the limit. All of these figures are
 estimates. :doc:`../runs/r09_ir` compares the two analyses in detail.
 
 What is not covered

@@ -209,10 +209,11 @@ Test
 ----
 
 Full scan has 16 chains, each within one clock domain and balanced within
-it: chains 0 to 14 take the 15,660 ``clk`` flops (1,044 each) and chain 15
-the 1,276 ``lite_clk`` flops. Flops are swapped for scan flops after the floorplan and stitched by
-placement. Release 1.1 adds five ``clk`` flops by ECO, one each in chains 5
-and 8 to 11, which then hold 1,045 flops. The memory BIST runs March C- with a solid and a checkerboard
+it: chains 0 to 14 take the 16,000 ``clk`` flops (1,067 in chains 0 to 9
+and 1,066 in chains 10 to 14) and chain 15 the 1,276 ``lite_clk`` flops.
+Flops are swapped for scan flops after the floorplan and stitched by
+placement. Release 1.1 adds five ``clk`` flops by ECO, one each in chains
+10 to 14, which then hold 1,067 flops. The memory BIST runs March C- with a solid and a checkerboard
 background on all twelve macros in parallel, each wrapper comparing its own
 read data.
 
@@ -343,9 +344,11 @@ edges, but the cells, the SRAMs and the tree are the same.
 
 The tree meets the clock limit at SS in three ways. It is built of BUFx16f
 and BUFx12f alone, because an upper net that a BUFx8 drove to 17 leaf
-buffers reached 66 ps. Tree cells stand at most 50 um apart, because a
-BUFx12f kept its loads under 46 ps at SS over 100 um of wire and reached 50
-to 60 ps over 120 um or more. The root of ``clk`` stands in the rows beside
+buffers reached 66 ps. Tree cells stand at most 48 um apart (45 um in the
+derivative, the grade and the base), because the wire, not the driver, sets
+the slew of a long tree net: at 50 um one second-level net of 102 um gave
+its four buffers 60.5 ps at SS, and at 48 um the worst tree pin reads
+50.2 ps (:doc:`../runs/r25_demapper_mend`). The root of ``clk`` stands in the rows beside
 its pin, so that the tester's BUFx2 in shift mode drives only a short port
 net, where 74 um of it gave 80 ps. ``make clock-slew`` reads the slew at the
 clock ports and at every pin of both trees (buffers, clock gates, muxes,
@@ -356,7 +359,7 @@ limit, and on constraints that set no clock-path limit.
 In functional mode ``scan_en`` is held low by case analysis. In shift mode
 it is an input with 4.0 ns of the 10 ns period outside the block, counted
 from the mean clock arrival at the registers like every other port, so its
-tree to the 16,936 scan flops and the test enables of the clock gates is
+tree to the 17,276 scan flops and the test enables of the clock gates is
 timed for setup and hold. The earliest arrival at the port is the mean
 clock arrival, which precedes the latest register clocks by the skew of the
 tree, so hold binds at the flops nearest the port. The flow therefore
