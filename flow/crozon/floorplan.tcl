@@ -110,6 +110,23 @@ foreach name {A B C} width [list $channel_a $channel_b $channel_c] {
     set x [expr {$x + $width + 2 * $frame_width}]
 }
 
+# Hold the strip lower at the foot of the channels that the settings name
+# Each entry gives a density and the height of the band below the channel,
+# which reaches half a macro's width under the columns on either side.
+if {[info exists foot_density]} {
+    set x [expr {$core_left + $frame_width}]
+    foreach name {A B C} width [list $channel_a $channel_b $channel_c] {
+        if {[dict exists $foot_density $name]} {
+            lassign [dict get $foot_density $name] density height
+            set left [expr {max($x - $frame_width / 2.0, $core_left + 0.54)}]
+            set right [expr {min($x + $width + $frame_width / 2.0, $core_right - 0.54)}]
+            create_blockage -region [list $left [expr {$strip_top - $height}] $right $strip_top] \
+                -max_density [expr {round(100 * $density)}]
+        }
+        set x [expr {$x + $width + 2 * $frame_width}]
+    }
+}
+
 # Place the pins along the south edge from the pin order
 source flow/$::env(BLOCK)/pin_order.tcl
 set pin_count 0

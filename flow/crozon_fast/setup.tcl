@@ -2,6 +2,10 @@
 
 source flow/crozon_low_power/setup.tcl
 
+# Channel B corners
+# The grade's placed layout routes without overflow at 35% (run 25).
+set corner_density {B 0.35}
+
 # Channel B at the stack join
 # The grade's repairs add about 5,000 cells. With the derivative's bands
 # the global route of the repaired layout ended one track over at

@@ -2,6 +2,15 @@
 
 source flow/crozon_fast/setup.tcl
 
+# Foot of channel B
+# With the demapper of three candidates on the nearer ring, the base's
+# placed layout ended a track over just below the foot of column 4, where
+# the read data of macro 3 leave its pins for the strip. A lower corner
+# band in the channel (30%) pushed more cells into the strip and left two
+# tracks over, a higher one (40%) one. The strip below the channel and half
+# a column on either side is held to 50% for 6.48 um (run 25).
+set foot_density {B {0.50 6.48}}
+
 # Spare cells
 # Groups of spare cells are placed over every standard-cell region at the
 # placement stage, so that a late change can be made on the metal layers
