@@ -19,9 +19,11 @@ Bypass) by an ECO on release 1.0's routed layout. The outline, the pins and
 their order, the bumps, the supply grid, the placement of every cell that
 the patch did not replace and the clock tree are those of release 1.0, so a
 floorplan built for release 1.0 takes release 1.1 unchanged. The patch adds
-93 cells (87 gates, 5 registers and a delay cell for hold) and removes 77 in
-pass control (run 25). The sign-off's slack, power and IR figures are those
-of release 1.0 within their rounding (:doc:`../runs/r14_bypass_eco`). Take
+93 cells (85 gates, 5 registers and 3 delay cells for hold) and removes 77 in
+pass control (run 25). On release 1.0's first layout the sign-off's slack,
+power and IR figures were those of release 1.0 within their rounding
+(:doc:`../runs/r14_bypass_eco`); the ECO on the layout with the mended
+demapper has not been signed off. Take
 the release 1.1 views from ``build/crozon_bypass/views/``, which ``make
 eco-views`` writes with the same names as release 1.0's in
 ``build/crozon/views/``. The netlist, SPEF,

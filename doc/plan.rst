@@ -133,8 +133,9 @@ nearer ring's point with both its neighbours (:doc:`../runs/r25_demapper_mend`).
 .. include:: unit_size.inc
 
 The spare cells of release 1.4's base (Spare cells, below) are no part of
-the logic and are counted apart: 1,372 cells in 98 groups beside the base's
-118,657 other instances, macros included and taps and fill left out.
+the logic and are counted apart: 1,372 cells in 98 groups, beside 118,657
+other instances in the base of run 22 (macros included, taps and fill left
+out); the base has not been counted again since the demapper was mended.
 
 ``LANES`` stays at 5. The frame buffer keeps every entry on a ten-symbol
 word and every group of five symbols inside one entry, which four lanes
@@ -299,7 +300,7 @@ Of channel B's 16 groups, 4 stand in its corner bands at the stack join and
 2 in the band at its foot, whose farthest sites lie 17.7 and 16.3 um from a
 group. The farthest sites are those of the spare-cell report of run 22.
 
-The 98 groups hold 1,372 cells, 1.1% of the base's 120,029 instances, and
+The 98 groups hold 1,372 cells, 1.1% of the 120,029 instances of run 22's base, and
 194 um2, 0.8% of its cell area. At TT they leak about 2.5 uW, which is
 0.1% of the grade's leakage, and as LVT cells they lower the SLVT share by
 about 0.2 points. ``make spares-report`` finds the spares by their name

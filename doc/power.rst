@@ -12,9 +12,11 @@ placeholders, so the stated 8 mW of each 256x256 macro and 2 mW of each
 128x64 macro are added to every macro, whether or not its clock runs. Every
 figure on this page is therefore an estimate.
 
-Release 1.0 and release 1.1 take 175.6 mW (runs 13 and 15). The low-power
-derivative ``crozon_low_power`` takes 135.6 mW, against its goal of at
-most 145 mW (run 16).
+Release 1.0 takes 179.4 mW with the mended demapper (run 25), against
+175.6 mW before (run 13). The low-power derivative ``crozon_low_power``
+took 135.6 mW, against its goal of at most 145 mW (run 16), on its layout
+before the mend. Its layout with the mended demapper has not been measured,
+so the figures below are run 16's.
 
 Clock gating
 ------------

@@ -209,10 +209,19 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - as runs 22 and 23
+   * - :doc:`r25_demapper_mend`
+     - demapper mended; six layouts built again; ``crozon`` signed off with ``--record``, the grade's sign-off killed for memory after its timing passed, the others not run
+     - +13.4 (``crozon``), +10.4 (grade)
+     - 0
+     - +5.6, +8.5 (FF)
+     - 0
+     - 0
+     - 94,844 cells after synthesis, 55.2% of the core less the macros
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed
-once since, in ``output_stream``, whose store read one entry past its end
-(:doc:`../doc/design_review`, row 19). The RTL of release 1.0 is locked,
-and release 1.1 changes it only through the patch in ``eco/bypass``. The
-low-power derivative adds the patch in ``low_power`` on top of that one.
+twice since: in ``output_stream``, whose store read one entry past its end
+(:doc:`../doc/design_review`, row 19), and in the demapper lanes, whose
+method pulled a symbol off its point (run 25, rows 54 to 62). Release 1.1
+changes it only through the patch in ``eco/bypass``, and the low-power
+derivative adds the patch in ``low_power`` on top of that one.

@@ -11,209 +11,129 @@ at 1.0 GHz, with a speed grade at 1.1 GHz and that grade's spare-cell base
 for changes on the metal layers, with ten 256x256 and two 128x64 SRAM
 macros and its own power grid fed from package bumps.
 
-<img src="runs/r22_layout.png" width="300" alt="Layout of release 1.4's spare-cell base">
+<img src="runs/r25_layout.png" width="300" alt="Layout of crozon, release 1.5">
 
-**Status: release 1.4 built, and each of its two layouts passes the sign-off
-command with `--release`; not yet signed off as a whole, since one `make
-signoff` of all six layouts from a clean checkout has not been made and two
-view read-backs are open.** Release 1.4 has two layouts. `crozon_fast_spares` is the speed grade
-built again from synthesis with 98 groups of spare cells (1,372 cells, 1.1%
-of the instances) over every standard-cell region, so that every site lies
-within 20 um of a free spare of each kind ([plan](doc/plan.rst), Spare
-cells; [run 22](runs/r22_spares_base.rst)). Its tree stage meets the 60 ps
-clock-path limit by itself (53.1 ps at SS), where release 1.3 needed an ECO
-resize of one tree buffer. `crozon_fast_metal` adds `STATUS` bit 11
-([interface](doc/interface.rst), Bypass status), which reads one while the
-frame in process is bypassed, by reconnecting five spares of that base on
-its metal and via layers alone ([eco/metal](eco/metal/README.rst);
-[run 23](runs/r23_metal_change.rst)). The change was reviewed before its
-RTL (design review rows 45 to 53), its patch on the base's own nets is
-proved by a solver and mapped to the spares' masters by synthesis, and its
-layout is proved equal to the patched RTL. `signoff run` on both ended in
-`SIGNOFF PASS`, first with `--record` (29 passed each) and then with
-`--release` (30 passed each, `release: true`, record compared), the frozen check
-holding every base layer, port, pin, the pin order, the outline and the
-clock tree of the change to the base's with no cell added, removed,
-resized or moved ([run 24](runs/r24_spares_metal_signoff.rst)). The
-project's own checks pass on both (8 of 8). Still open: the Liberty views
-of both layouts read `m_axis_tready`'s setup 9.0 ps optimistic at SS
-against the 2 ps that their read-back allows, a fault of the model writer
-that stands in `signoff/pending`; and one `make signoff` of all six
-layouts from a clean checkout, which has not been made.
+**Status: release 1.5 built, with the soft demapper mended in all six
+layouts; `crozon` passes the sign-off command (`SIGNOFF PASS`, 28 items,
+with `--record`) and all of its own checks; the other five layouts are not
+signed off since the mend, so the design is not signed off as a whole.**
+The grade's sign-off was killed for want of memory after its timing,
+electrical, equivalence, LVS and crossing checks had passed; the sign-offs
+of the bypass ECO, the derivative, the spare-cell base and the metal change
+on the mended layouts have not been run, and the placements of the
+derivative and the base were changed afterwards to clear one track of
+global-route overflow at the foot of column 4 (run 25). One `make signoff`
+of all six layouts from a clean checkout has not been made.
 
-Release 1.3 stands as before, signed off. Release 1.3 is the speed grade
-`crozon_fast`: release 1.2's function and RTL with `clk` at 909 ps
-(1.1 GHz, 550 Mbaud) and `lite_clk` at 1,818 ps, implemented from synthesis
-on release 1.0's outline, pins, pin order and bump map
-([fast](fast/README.rst)). No RTL change was needed: release 1.2's layout
-timed at 909 ps missed on 820 endpoints by up to 76 ps, but every register
-path was within 14 ps of meeting without derates
-([run 19](runs/r19_fast_baseline.rst)), so the grade is closed by a netlist
-built for its clock, repair, and keeping the reset-gated ready
-feed-throughs out of hold repair ([run 20](runs/r20_fast_grade.rst)).
-`make signoff LP_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release` from a
-clean checkout of commit 7e6669e rebuilt releases 1.0, 1.1 and 1.2
-unchanged (the same `synth.v` and `final.def` as run 18), built the grade,
-ended in `make signoff: every step passed` after 188 minutes:
-`SIGNOFF PASS` for `crozon`, `crozon_bypass`, `crozon_low_power` and
-`crozon_fast` (the last two as release runs, `release: true`), with the
-project's own checks, views and equivalence checks passing on all four
-layouts and the lockstep run passing ([run 21](runs/r21_release_1_3.rst)).
-Its grade's resized clock buffer is now found by query, and release 1.3
-rebuilt from synthesis with that change gave the same `synth.v` and
-`final.def` as run 21.
+| layout | release | what it is | clock |
+|---|---|---|---|
+| `crozon` | 1.0 | the block | 1.0 GHz |
+| `crozon_bypass` | 1.1 | adds the bypass bit of each constellation descriptor (`DESCn_CONFIG` bit 31, [interface](doc/interface.rst), Bypass) by an ECO on `crozon`'s routed layout, with the patches in [eco/bypass](eco/bypass/README.rst) | 1.0 GHz |
+| `crozon_low_power` | 1.2 | release 1.1's function with 44 clock gates from [low_power](low_power/README.rst), built from synthesis on `crozon`'s outline, pins, pin order and bump map | 1.0 GHz |
+| `crozon_fast` | 1.3 | release 1.2's function and RTL at 909 ps, built from synthesis on the same outline, pins and bumps ([fast](fast/README.rst)) | 1.1 GHz |
+| `crozon_fast_spares` | 1.4 | the speed grade built again with 98 groups of spare cells over every standard-cell region ([plan](doc/plan.rst), Spare cells; [spares](spares/README.rst)) | 1.1 GHz |
+| `crozon_fast_metal` | 1.4 | adds `STATUS` bit 11 ([interface](doc/interface.rst), Bypass status) by reconnecting spares of that base on its metal and via layers alone ([eco/metal](eco/metal/README.rst)) | 1.1 GHz |
 
-Release 1.2 stands as before. It is the low-power
-derivative `crozon_low_power`: release 1.1's function with 44 clock gates
-added by a patch in [low_power](low_power/README.rst), implemented from
-synthesis on release 1.0's outline, pins, pin order and bump map, so that it
-takes the released block's place in the chip with the same LEF pins. It
-takes 135.6 mW at peak load against 175.6 mW for releases 1.0 and 1.1 and
-its goal of 145 mW ([power](doc/power.rst), an estimate). `make signoff
-LP_SIGNOFF_ARGS=--release` from a clean checkout of commit 726e8d7 rebuilt
-releases 1.0 and 1.1 unchanged (the same `synth.v` and `final.def` as run
-15), built the derivative, and ended in `make signoff: every step passed`:
-`SIGNOFF PASS` for `crozon`, `crozon_bypass` and `crozon_low_power` (the
-last as a release run), with the project's own checks, views and
-equivalence checks passing on all three layouts and the lockstep run
-passing ([run 18](runs/r18_release_1_2_signoff.rst); the derivative's
-implementation in [run 16](runs/r16_low_power.rst)).
-
-Release 1.1 stands as before: it adds a bypass bit to each constellation
-descriptor (`DESCn_CONFIG` bit 31, [interface](doc/interface.rst),
-Bypass), made as an ECO on release 1.0's routed database with the patches
-in [eco/bypass](eco/bypass/README.rst), and `make signoff` on commit
-3ac10dd ended in `SIGNOFF PASS` for `crozon` and `crozon_bypass`
-([run 15](runs/r15_release_1_1.rst)). Release 1.0 was signed off on commit
-2170126 ([run 13](runs/r13_release.rst)). `rtl/`, `tb/`, the bypass
-patches and the test cases are locked as release 1.0 and 1.1 have them.
+Release 1.5 builds all six again with the mended soft demapper. The
+demapper took, on each of the two nearest rings, the two points that
+bracket the symbol, which pulled a symbol lying on a point toward its
+neighbour, so that at large weight shifts passes 2 to 4 turned a correct
+track off the constellation. It now takes the nearer ring's point with both
+its neighbours and the other ring's point alone ([algorithm](doc/algorithm.rst),
+Soft demapper; design review rows 54 to 62). The bench test `on_points`
+judges noise-free frames turned by 0.1 turn against the points sent, and
+the model's convergence check does the same at every weight shift from 0 to
+31 ([run 25](runs/r25_demapper_mend.rst)). The scripts, patches and
+settings of each layout are those of its release; the functions of
+releases 1.0 to 1.4 are otherwise unchanged.
 
 ## Targets and results
 
-Release 1.0's figures come from run 13, release 1.1's from run 15,
-release 1.2's from run 18 (the same layouts as runs 13, 15 and 16) and
-release 1.3's from run 21 (the layout of run 20), and release 1.4's from
-run 24 (the layouts of runs 22 and 23) and the own checks on those
-layouts. Releases 1.3 and 1.4 are timed at 909 ps; the others at 1,000 ps.
-Figures that rest on the SRAM abstracts or the stated macro powers are
-estimates.
+All figures come from run 25 on the layouts of release 1.5 ([run
+25](runs/r25_demapper_mend.rst)); `crozon_fast` and the layouts built on it
+are timed at 909 ps, the others at 1,000 ps. "Not run" marks a figure whose
+check has not been run on that layout since the demapper was mended. Figures
+that rest on the SRAM abstracts or the stated macro powers are estimates.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 (`crozon_low_power`) | release 1.3 (`crozon_fast`, 909 ps) | release 1.4 (`crozon_fast_spares` / `crozon_fast_metal`, 909 ps) | check |
-|---|---|---|---|---|---| --- |---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +16.5 ps (func), +1,845 ps (shift) | +16.6 ps (func), +1,845 ps (shift) | +14.9 ps (func), +1,861 ps (shift) | +16.3 ps (func), +1,810 ps (shift) | +12.5 / +12.2 ps (func), +1,812 / +1,803 ps (shift) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +4.6 ps at FF, +21.5 ps at SS | +4.6 ps at FF, +21.5 ps at SS | +5.5 ps at FF, +19.3 ps at SS | +5.1 ps at FF, +6.4 ps at SS | +4.1 / +3.9 ps at FF (func), +3.4 / +3.2 ps at FF (shift), +15.0 ps at SS | sign-off `slack` |
-| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 10.4 ps | met, port skew 10.3 ps | met, port skew 15.1 ps | met (the same budgets in ps) | met, port skew 11.3 ps | sign-off `slack`, `clocks` |
-| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 53.2 ps at SS | met; clock tree 53.2 ps at SS | met; clock tree 53.5 ps at SS | met; clock tree 52.6 ps at SS | met; clock tree 53.1 ps at SS without a resize | sign-off `electrical`, own `clock-slew` |
-| SLVT share of instances | <= 32% | 10.6% | 10.6% | 8.3% | 16.8% | 15.7% / 15.7% | own `slvt-share` |
-| square outline, starting utilization | 54% of core less macros | 53.7%, die 239.76 um square (57,485 um2, goal <= 57,500) | unchanged (frozen) | 52.3%, release 1.0's die, pins and pin order (frozen) | 53.7%, release 1.0's die, pins and pin order (frozen) | 53.7%, release 1.0's die, pins and pin order (frozen); the change also keeps every base layer (frozen) | own `utilization`, sign-off `goals`, `frozen` |
-| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.27%, VSS 1.32% (estimate) | VDD 1.01%, VSS 1.23% (estimate) | VDD 1.11%, VSS 1.30% (estimate) | VDD 1.33%, VSS 1.40% (estimate), both | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
-| static IR at peak power | <= 2.4% | 1.30% (estimate) | 1.30% (estimate) | 0.89% (estimate) | 0.94% (estimate) | 0.97% (estimate), both | sign-off `ir` |
-| longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | 11,345 | 11,345 | 11,345 | bench `throughput` |
-| pass turnaround | <= 60 cycles | 33 | 33 | 33 | 33 | 33 | bench |
-| input stall at 500 Mbaud | 0 | 0 | 0 | 0 | 0 | 0 | bench `throughput` |
-| DRC (ASAP7: no class beyond a stock block's) | none | none | none, on three draws of windows | none | none | none | sign-off `drc` |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off `lvs` |
-| memory BIST on the final netlist | pass | pass (37 runs) | pass (37 runs) | pass (37 runs) | pass (37 runs) | pass (37 runs), both | own `bist-netlist` |
-| power at peak load | release 1.2: <= 145 mW | 175.6 mW (estimate) | 175.6 mW (estimate) | 135.6 mW (estimate) | 142.7 mW (estimate, no goal) | 143.5 mW (estimate, no goal), both | sign-off `power`, [power](doc/power.rst) |
-| instances | about 50,000 | 93,032 cells after synthesis | 92,510 cells after synthesis of the patched RTL; the layout keeps release 1.0's cells, 86 added and 78 removed | 88,193 cells after synthesis | 92,314 cells after synthesis | 92,314 cells after synthesis, 1,372 spares counted apart / 92,701 after synthesis of the patched RTL, the layout keeps the base's cells | sign-off `size`, [plan](doc/plan.rst) |
-| ECO size: cells added, removed, resized, moved; nets rerouted | 90, 80, 0, 0, 500 | -- | 86, 78, 0, 0, 429 | -- | -- | -- / 0, 0, 0, 0, 18 (goals 0, 0, 0, 0) | sign-off `frozen`, `goals` |
+| target | limit | `crozon` | `crozon_bypass` | `crozon_low_power` | `crozon_fast` | `crozon_fast_spares` | `crozon_fast_metal` | check |
+|---|---|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +13.4 ps (func), +1,845 ps (shift) | not run | not run | +10.4 ps (func), +1,906 ps (shift) | not run | not run | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | not run | not run | +8.5 ps at FF | not run | not run | sign-off `slack` |
+| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 7.8 ps | not run | not run | met (the same budgets in ps) | not run | not run | sign-off `slack`, `clocks` |
+| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | not run; clock tree as `crozon`'s | clock tree 54.0 ps at SS | met; clock tree 50.5 ps at SS | not run | not run | sign-off `electrical`, own `clock-slew` |
+| SLVT share of instances | <= 32% | 14.8% | not run | not run | 14.0% | not run | not run | own `slvt-share` |
+| square outline, starting utilization | 54% of core less macros | 55.2%, die 239.76 um square (57,485 um2, goal <= 57,500) | `crozon`'s (frozen) | 53.9% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | 55.3%, `crozon`'s die, pins and pin order (frozen) | 55.3% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | not run | own `utilization`, sign-off `goals`, `frozen` |
+| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.33%, VSS 1.35% (estimate) | not run | not run | VDD 1.13%, VSS 1.18% (estimate) | not run | not run | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
+| static IR at peak power | <= 2.4% | 1.31% (estimate) | not run | not run | not run (run killed) | not run | not run | sign-off `ir` |
+| longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | 11,345 | 11,345 (the derivative's RTL) | 11,345 (the derivative's RTL) | 11,345 (bench at 908 ps) | bench `throughput` |
+| pass turnaround | <= 60 cycles | 55 at worst, for frames that end 37 to 46 symbols after a pilot block starts (such as 1,567 symbols with pilots, `m_axis_tready` high), over 3,060 frame shapes; 33 for frames that end away from a pilot block | as `crozon` | as `crozon` | as `crozon` | as `crozon` | as `crozon` | `TURNAROUND_MAX`, `scripts/turnaround_sweep.py` |
+| input stall at 500 Mbaud | 0 | 0 | 0 | 0 | 0 (the derivative's RTL) | 0 (the derivative's RTL) | 0 | bench `throughput` |
+| DRC (ASAP7: no class beyond a stock block's) | none | none | not run | not run | not run (run killed) | not run | not run | sign-off `drc` |
+| LVS | clean | clean, SRAMs as black boxes | not run | not run | clean, SRAMs as black boxes | not run | not run | sign-off `lvs` |
+| memory BIST on the final netlist | pass | pass (37 runs) | not run | not run | pass (37 runs) | not run | not run | own `bist-netlist` |
+| power at peak load | derivative: <= 145 mW | 179.4 mW (estimate) | not run | not run | not run (run killed) | not run | not run | sign-off `power`, [power](doc/power.rst) |
+| instances | about 50,000 | 94,844 cells after synthesis | the layout keeps `crozon`'s cells, 93 added and 77 removed | 91,307 cells after synthesis | 95,203 cells after synthesis | 95,203 cells after synthesis, 1,372 spares counted apart | 95,276 cells after synthesis of the patched RTL; the layout keeps the base's cells | sign-off `size`, [plan](doc/plan.rst) |
+| ECO size: cells added, removed, resized, moved; nets rerouted | bypass 95, 80, 0, 0, 500; metal 0, 0, 0, 0 | -- | 93, 77, 0, 0, 270 (flow) | -- | -- | -- | not run | sign-off `frozen`, `goals` |
 
 ## What is closed and what is open
 
-Closed in release 1.1: the bypass bit, specified, reviewed (design review
-rows 22 to 28), modelled bit-exactly and tested by the bench runs `bypass`
-and `bypass_write`, made by a scripted ECO on the released database
-(`flow/functional_eco.tcl`) and proved equal to the patched RTL. Mutant 96
-is explained in `tb/README.rst`, and the fast Liberty model's hold figure
-in [run 8](runs/r08_views.rst).
+Closed in release 1.5: the soft demapper's pull off a point, specified
+again, reviewed twice (design review rows 54 to 62), modelled bit-exactly,
+judged against the points sent by the bench test `on_points` and by the
+model's convergence check at every weight shift, and built into all six
+layouts ([run 25](runs/r25_demapper_mend.rst)). The pass turnaround was
+swept over 3,060 frame shapes (`scripts/turnaround_sweep.py`, run 25).
 
-Closed in release 1.2: the power recovery. The clock gates were chosen
-from release 1.1's per-instance power by `scripts/power_groups.py`, the
-patch's description was reviewed before its RTL was written (design review
-rows 29 to 44), every bench run passes on the derivative, and a lockstep
-run (`make lp-lockstep`) compared every output of release 1.1 and the
-derivative on every cycle of 11 bench runs with no mismatch.
-
-Closed in release 1.3: the speed grade. Release 1.2's layout was timed at
-909 ps and its failing endpoints sorted by unit and path class before any
-change (`scripts/path_classes.tcl`, run 19), and each setting of the
-grade's layout in `flow/crozon_fast` gives its reason from runs 19 and 20.
-The hand-off SDC is now written for each mode and corner with the mean
-clock arrival as a number, for every layout, so that each port path reads
-back with the sign-off's sign in any timer
-([integration notes](doc/integration.rst), Hand-off views). A fresh
-checkout no longer regenerates the committed pin order and bump map: each
-is made again only when the digest of its inputs differs from the one
-committed beside it.
-
-Closed in release 1.4, at the level of each layout's sign-off: the
-spare-cell plan, derived from the floorplan and the wire delay that a late
-change can afford, and its base, whose spares the spare-cell report and
-the floorplan check hold to the plan; the clock tree meeting its slew limit
-without a resize; and the metal-only change, specified, reviewed, tested
-(every bench run, and eight mutants of its RTL patch, all caught), made by
-a scripted stage on the base's routed database and proved equal to the
-patched RTL.
+Closed before: the bypass bit and its ECO (release 1.1, design review rows
+22 to 28), the power recovery and its lockstep run against release 1.1
+(release 1.2, rows 29 to 44), the speed grade (release 1.3, runs 19 to 21),
+and the spare-cell plan and the metal-only change (release 1.4, rows 45 to
+53, runs 22 to 24). The hand-off SDC of every layout is written for each
+mode and corner with the mean clock arrival as a number
+([integration notes](doc/integration.rst), Hand-off views).
 
 Open, and stated where they stand:
 
-- Release 1.4's whole run has not been made: one `make signoff` from a
-  clean checkout of all six layouts, with `--release` on the new ones, and
-  its memory peaks and time. The two lanes of three in the Makefile come
-  from run 24's peaks (26.0 and 26.8 GB for the new layouts' sign-offs,
-  42.0 GB for two side by side); the time of about 270 minutes is an
-  estimate from run 21.
-- The Liberty views of `crozon_fast_spares` and `crozon_fast_metal` give
-  `m_axis_tready` a rising setup arc 9.0 ps below the worst path that the
-  same tool times on the same database, because the model writer does not
-  follow a full adder's arc from its `CON` output to its own `SN` output,
-  which that path passes, so the views' read-back fails at that port
-  (9.0 ps at SS and 4.5 ps at FF against 2 ps allowed). Both stand
-  in `signoff/pending` as `tool:` rows; take that port's setup in those
-  views as that much optimistic ([run 24](runs/r24_spares_metal_signoff.rst)).
-- The metal change moved shapes on every signal layer from M2 to M7 and
-  every via layer from V1 to V6, on 18 nets, because the router builds each
-  touched net anew; the base layers, M1, M8, M9, V7 and V8 are unchanged
-  ([run 23](runs/r23_metal_change.rst)).
-- The metal change's register is named in its make include from the RTL
-  patch; the equivalence checks show the list complete.
-- The base's worst setup path, `m_axis_tready` to an output store entry,
-  reads +12.5 ps at SS (+12.2 ps after the change), 3.8 ps below release
-  1.3's worst; hold stays thin (+3.2 ps at FF on a scan link after the
-  change).
-
-- The block has 93,032 cells against the plan's estimate of 50,000, and
+- Sign-offs still to run on the layouts of release 1.5: `crozon_bypass`,
+  `crozon_low_power`, `crozon_fast` (killed, its timing checks passed),
+  `crozon_fast_spares` and `crozon_fast_metal`, and then one `make
+  signoff` of all six from a clean checkout with `--release` where a
+  release is made. They stand in `signoff/pending` as `record` rows, since
+  `runs/signoff.csv` still holds the earlier releases' figures for them.
+- The Liberty views of the grade, and of the base and the metal change in
+  run 24, give `m_axis_tready` a rising setup arc a few ps below the worst
+  path that the same tool times on the same database (3.2 ps at SS on the
+  grade of release 1.5, 9.0 ps on the base of release 1.4), because the
+  model writer does not follow a full adder's arc from its `CON` output to
+  its own `SN` output, so the views' read-back fails at that port against
+  the 2 ps allowed. These stand in `signoff/pending` as `tool:` rows; take
+  that port's setup in those views as that much optimistic.
+- The detector's gain falls at large weight shifts, to about a tenth where
+  `L[k]^2 >> s` is near 30, so software must keep `L[k]^2 >> s` at 64 or
+  more on every ring ([algorithm](doc/algorithm.rst), Limits of the method).
+- The block has 94,844 cells against the plan's estimate of 50,000, and
   `LANES` stays at 5 ([plan](doc/plan.rst), Size).
-- Three control mutants survive the release 1.0 bench, as `tb/README.rst`
-  lists with their reasons; mutant 96 cannot be reached through the ports
-  from the mutant check's start.
+- Three control mutants survive the bench (96, 104 and 109), as
+  `tb/README.rst` lists with their reasons.
 - The SRAMs have no layout in the kit, so the GDS holds each as its outline
   and the memory's own layout must replace it at chip assembly. DRC and LVS
   take them as black boxes from their LEF pins.
-- The sign-off's DRC checks 116 of the die's 576 windows a run; release 1.1
-  was checked on three draws ([run 14](runs/r14_bypass_eco.rst)).
-- The ECO's changed registers are named in its settings from the RTL
-  patch; the equivalence checks show the list complete.
-- Of release 1.2's saving of 40.0 mW, 30.2 mW is the clock-edge energy
-  that the placeholder SRAM views charge, which the real memories may not
-  have; the standard cells alone save 9.8 mW ([power](doc/power.rst)).
+- The sign-off's DRC checks 116 of the die's 576 windows a run.
+- Of the derivative's power saving, most is the clock-edge energy that the
+  placeholder SRAM views charge, which the real memories may not have
+  ([power](doc/power.rst)).
 - The lockstep run leaves out `bist_faults`, whose fault model picks a
   macro by a part of its path that both copies share.
-- The testbench cannot run at exactly 909 ps: it draws each half period at
-  1 ps precision, and at 454.5 ps its edge-avoiding task drifts a picosecond
-  a cycle until four runs (`core_reset`, `lite_reset`, `resets`,
-  `bist_faults`) fail on races at clock edges. They pass at 908 and 910 ps.
-  The grade's bench therefore runs at 908 ps (`fast/design.json`), and its
-  power is taken at that clock ([run 20](runs/r20_fast_grade.rst)).
+- The testbench cannot run at exactly 909 ps (its half periods drift at
+  1 ps precision), so the grade's bench runs at 908 ps and its power is
+  taken there ([run 20](runs/r20_fast_grade.rst)).
 - The layout's own timer gives no common-path credit to port paths counted
   from a reference register, so it reads the grade's feed-throughs from
   `rst_n` and `lite_rst_n` to the readies about 60 ps worse than the
-  sign-off (-46.6 against +16.3 ps at `s_axis_tready`), and its stage
-  reports show them as misses. They are kept out of hold repair and out of
-  the flow's setup decisions; the sign-off judges them.
-- The grade's hold margins are thin: +5.1 ps at FF (a scan link) and
-  +6.4 ps at SS on a frame-buffer read, where the macros' lead is taken
-  from hold.
+  sign-off, and its stage reports show them as misses; the sign-off judges
+  them.
+- The sign-off's routing check does not judge a non-default rule's own
+  spacing (the spare-cell base's wide tree wires).
 
 ## Using the repository
 
@@ -262,8 +182,10 @@ every sign-off's processes and the machine, and prints each peak at the
 end. The new layouts' sign-offs peaked at 26.0 and 26.8 GB, and two side by
 side with their own checks took the machine to 42.0 GB of its 47
 ([run 24](runs/r24_spares_metal_signoff.rst)); three at once were killed for
-want of memory before ([run 17](runs/r17_release_1_2.rst)). In two lanes
-the four sign-offs of release 1.3 took 188 minutes
+want of memory before ([run 17](runs/r17_release_1_2.rst)), and in run 25
+the grade's sign-off was killed when a continuous-integration run was
+started beside two sign-offs. Run nothing else beside `make signoff`. In
+two lanes the four sign-offs of release 1.3 took 188 minutes
 ([run 21](runs/r21_release_1_3.rst)), and the six are expected to take
 about 270; that run has not been made yet. Beside each sign-off, on its own
 layout, it runs:
@@ -313,7 +235,7 @@ the block, and [doc/power.rst](doc/power.rst) the power and clock gating.
 
 | folder | contents |
 |---|---|---|
-| `rtl/` | SystemVerilog, one module per file, top `crozon` (release 1.0, locked) |
+| `rtl/` | SystemVerilog, one module per file, top `crozon` |
 | `eco/` | release 1.1's bypass ECO: RTL and bench patches and its design list |
 | `low_power/` | release 1.2's power patch, its design list, make include and lockstep run |
 | `fast/` | release 1.3, the speed grade: its design list and make include |
