@@ -163,8 +163,8 @@ spare-cell base's flow through global placement with its early sign-off
 and floorplan check, which also holds the spares to the plan's spread, and
 the lock, design and bench checks of the metal change's patched sources.
 It ends with a line `N passed, N failed` (18 checks). On a clean clone
-of commit a61f17b it passed all 18 in 22 minutes, and on one of commit
-8c587f1 in 27 minutes with a whole sign-off running beside it.
+of commit ce32736, with an empty environment and home, it passed all 18 in
+18 minutes (run 25).
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS (about
 three minutes), applies the bypass ECO to its database (about one minute),
