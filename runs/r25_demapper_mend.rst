@@ -220,15 +220,11 @@ in this run.
 Continuous integration
 ----------------------
 
-Before the last flow change the checks of continuous integration passed
-one at a time on the builds of this run: the released sources' lock,
-design, bench, coverage and mutants (three control mutants survive, 96,
-104 and 109, as before), the patched sources' lock, design and bench of
-the bypass ECO, the derivative and the metal change, the model check, and
-the placement, equivalence, early sign-off and floorplan checks of
-``crozon`` and the grade, and the early sign-offs of the derivative and the
-base. A whole run of ``.ci/run`` beside two sign-offs ran the machine out
-of memory and was stopped (above).
+``.ci/run`` on a clean clone of commit ce32736, with an empty environment
+and home and nothing else running, ended in ``18 passed, 0 failed`` after
+17.6 minutes. An earlier whole run beside two sign-offs ran the machine out
+of memory and was stopped (above). The released sources' mutant check
+leaves the same three control mutants as before (96, 104 and 109).
 
 Not checked
 -----------
