@@ -214,8 +214,14 @@ below it, so a new setting holds the strip below channel B, and half a
 column on either side, to 50% over 6.48 um: the base's placed layout then
 routes with no overflow and passes all 14 floorplan checks (55.3%, 98 spare
 groups, farthest site 17.0 um). The grade, at 35%, routed clean and keeps
-its settings. Neither new placement has been laid out to GDS or signed off
-in this run.
+its settings. Both new placements were then laid out to GDS with no
+routing violation and no antenna violation: the derivative with setup
++2.3 ps at SS and hold +0.2 ps at FF in the flow's timer and its tree at
+59.3 ps at SS in the project's clock-slew check, the base with its tree at
+53.6 ps. The metal change on the new base found its patch again
+(``r_data[11]`` takes the old function OR a product of four base nets),
+routed 13 nets with no violation and left every cell of the base
+unchanged. Neither is signed off.
 
 Continuous integration
 ----------------------
@@ -234,6 +240,6 @@ Not checked
   ``crozon_fast_metal`` on the mended layouts; their ``record`` items stand
   in ``signoff/pending``.
 - The derivative's and the base's layouts with their new placement
-  settings, beyond the floorplan check, and the metal change on the new
-  base.
+  settings, and the metal change on the new base, beyond the flow's own
+  reports and the clock-slew check.
 - The power page's figures for the derivative, which are run 16's.

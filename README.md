@@ -60,7 +60,7 @@ that rest on the SRAM abstracts or the stated macro powers are estimates.
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +13.4 ps (func), +1,845 ps (shift) | not run | not run | +10.4 ps (func), +1,906 ps (shift) | not run | not run | sign-off `slack` |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | not run | not run | +8.5 ps at FF | not run | not run | sign-off `slack` |
 | port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 7.8 ps | not run | not run | met (the same budgets in ps) | not run | not run | sign-off `slack`, `clocks` |
-| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | not run; clock tree as `crozon`'s | clock tree 54.0 ps at SS | met; clock tree 50.5 ps at SS | not run | not run | sign-off `electrical`, own `clock-slew` |
+| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | not run; clock tree as `crozon`'s | clock tree 59.3 ps at SS | met; clock tree 50.5 ps at SS | clock tree 53.6 ps at SS | not run; clock tree as the base's | sign-off `electrical`, own `clock-slew` |
 | SLVT share of instances | <= 32% | 14.8% | not run | not run | 14.0% | not run | not run | own `slvt-share` |
 | square outline, starting utilization | 54% of core less macros | 55.2%, die 239.76 um square (57,485 um2, goal <= 57,500) | `crozon`'s (frozen) | 53.9% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | 55.3%, `crozon`'s die, pins and pin order (frozen) | 55.3% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | not run | own `utilization`, sign-off `goals`, `frozen` |
 | static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.33%, VSS 1.35% (estimate) | not run | not run | VDD 1.13%, VSS 1.18% (estimate) | not run | not run | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
