@@ -243,3 +243,25 @@ Not checked
   settings, and the metal change on the new base, beyond the flow's own
   reports and the clock-slew check.
 - The power page's figures for the derivative, which are run 16's.
+
+Partial sign-offs
+-----------------
+
+With the time left, ``signoff run ... --only slack,electrical,clocks`` ran
+on the bypass ECO and on the derivative's final layout, two at a time; the
+clocks item had not ended when the run was written up:
+
+.. table:: Partial sign-offs (ps)
+
+   ===================== ============ ============ ============ ===============================
+   layout                setup SS     hold FF      hold SS      electrical
+   ===================== ============ ============ ============ ===============================
+   crozon_bypass         +13.4        +5.6         +11.4        fail: 48 pins over 200 ps at SS
+   crozon_low_power      +20.6        +8.2         +10.7        pass
+   ===================== ============ ============ ============ ===============================
+
+The bypass ECO's slew misses sit on the scan link into which it stitches
+its new copy register (``u_control.frame_bypass`` SI 299 ps, the base's
+hold buffer ``hold28033`` beside it 296 ps at SS): the link's driver does
+not carry the added wire. It stands in ``signoff/pending``; the ECO's scan
+stitching is the next change.

@@ -52,15 +52,16 @@ releases 1.0 to 1.4 are otherwise unchanged.
 All figures come from run 25 on the layouts of release 1.5 ([run
 25](runs/r25_demapper_mend.rst)); `crozon_fast` and the layouts built on it
 are timed at 909 ps, the others at 1,000 ps. "Not run" marks a figure whose
-check has not been run on that layout since the demapper was mended. Figures
+check has not been run on that layout since the demapper was mended, and
+"partial run" one from `signoff run --only slack,electrical,clocks`. Figures
 that rest on the SRAM abstracts or the stated macro powers are estimates.
 
 | target | limit | `crozon` | `crozon_bypass` | `crozon_low_power` | `crozon_fast` | `crozon_fast_spares` | `crozon_fast_metal` | check |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +13.4 ps (func), +1,845 ps (shift) | not run | not run | +10.4 ps (func), +1,906 ps (shift) | not run | not run | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | not run | not run | +8.5 ps at FF | not run | not run | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +13.4 ps (func), +1,845 ps (shift) | +13.4 ps (func), +1,864 ps (shift), partial run | +20.6 ps (func), +1,867 ps (shift), partial run | +10.4 ps (func), +1,906 ps (shift) | not run | not run | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | +5.6 ps at FF, +11.4 ps at SS, partial run | +8.2 ps at FF, +10.7 ps at SS, partial run | +8.5 ps at FF | not run | not run | sign-off `slack` |
 | port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 7.8 ps | not run | not run | met (the same budgets in ps) | not run | not run | sign-off `slack`, `clocks` |
-| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | not run; clock tree as `crozon`'s | clock tree 59.3 ps at SS | met; clock tree 50.5 ps at SS | clock tree 53.6 ps at SS | not run; clock tree as the base's | sign-off `electrical`, own `clock-slew` |
+| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | **48 pins over 200 ps at SS** (worst 299 ps, the scan input of the ECO's new register), partial run; clock tree as `crozon`'s | met, partial run; clock tree 59.3 ps at SS | met; clock tree 50.5 ps at SS | clock tree 53.6 ps at SS | not run; clock tree as the base's | sign-off `electrical`, own `clock-slew` |
 | SLVT share of instances | <= 32% | 14.8% | not run | not run | 14.0% | not run | not run | own `slvt-share` |
 | square outline, starting utilization | 54% of core less macros | 55.2%, die 239.76 um square (57,485 um2, goal <= 57,500) | `crozon`'s (frozen) | 53.9% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | 55.3%, `crozon`'s die, pins and pin order (frozen) | 55.3% in the floorplan check, `crozon`'s die, pins and pin order (frozen) | not run | own `utilization`, sign-off `goals`, `frozen` |
 | static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.33%, VSS 1.35% (estimate) | not run | not run | VDD 1.13%, VSS 1.18% (estimate) | not run | not run | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
@@ -94,6 +95,12 @@ mode and corner with the mean clock arrival as a number
 
 Open, and stated where they stand:
 
+- The bypass ECO's layout of release 1.5 breaks the 200 ps data slew limit
+  on 48 pins at SS (worst 299 ps at the scan input of the new copy
+  register `u_control.frame_bypass`, and 296 ps at a hold buffer of the
+  base's scan link beside it): the ECO stitches the register into a scan
+  link of the base and its driver does not carry the added wire. It stands
+  in `signoff/pending`.
 - Sign-offs still to run on the layouts of release 1.5: `crozon_bypass`,
   `crozon_low_power`, `crozon_fast` (killed, its timing checks passed),
   `crozon_fast_spares` and `crozon_fast_metal`, and then one `make
