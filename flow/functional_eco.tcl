@@ -607,7 +607,37 @@ proc mend_hold {} {
     if {$mended == 0} { error "functional_eco: hold misses only at ports, which no delay cell here mends" }
 }
 
+# Repair slew, load and fanout on the patch's nets alone
+# A copied gate drives its net without the buffers that synthesis put
+# behind it, and a stitched scan link can cross the block, so either can
+# miss the slew limit. Every released cell, and every net whose pins the
+# patch left as they were, is held while the repair runs.
+proc repair_patch {state} {
+    lassign $state cells_before nets_before
+    lassign [layout_state] cells_after nets_after
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || ![dict exists $cells_before [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set count [llength [[ord::get_db_block] getInsts]]
+    estimate_parasitics -placement
+    repair_design
+    foreach object $held { $object setDoNotTouch 0 }
+    puts "functional_eco: slew repair of the patch added [expr {[llength [[ord::get_db_block] getInsts]] - $count}] cells"
+}
+
 # Place and route the patch
+legalize_new
+repair_patch [list $cells_before $nets_before]
 legalize_new
 set rerouted [route_changes [list $cells_before $nets_before] 1]
 write_db $out/eco_patched.odb

@@ -37,12 +37,14 @@ except = [
 reason = "the bypass patch removes the dead gates of the cones it replaces and adds five registers on existing clock leaves"
 
 # Size of the patch: 5 registers and 85 gates whose structure the layout
-# lacks, three delay cells for the hold of a new register, 77 dead gates,
-# and 270 nets with new pins and beside them that the router reroutes; each
-# bound leaves a few cells for a rebuilt base
+# lacks, 16 buffers that the slew repair puts on the patch's own nets (a
+# copied gate's fanout and the scan links of a new register), three delay
+# cells for the hold of a new register, 77 dead gates, and 286 nets with
+# new pins and beside them that the router reroutes; each bound leaves a
+# few cells for a rebuilt base
 [[goal]]
 figure = "cells_added"
-max = 95
+max = 112
 
 [[goal]]
 figure = "cells_removed"
