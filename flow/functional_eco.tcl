@@ -481,10 +481,25 @@ proc clock_class {name} {
     dict get [lindex [dict get $patched_cells $name] 1] CLK
 }
 
+# Tell whether a load on a scan path serves the scan path alone
+proc scan_only {term} {
+    if {[[$term getMTerm] getName] eq "SI"} { return 1 }
+    set net [[[$term getInst] findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        if {![string match {scan_out*} [$bterm getName]]} { return 0 }
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![scan_path $load]} { return 0 }
+    }
+    return 1
+}
+
 # Stitch each new register into a shortest chain of its clock domain, right
 # after the chain's nearest flop of the same clock, and clock it from that
-# flop's leaf. The new flop takes over the scan path that left that flop,
-# delay cells included, so both scan links keep the released skew.
+# flop's leaf. The new flop takes over the part of the scan path that
+# serves scan alone, delay cells included, so both scan links keep the
+# released skew. A hold buffer whose output also reaches a data input stays
+# in front of the new flop, since moving it would change that function.
 set chains [trace_chains]
 foreach name $new_registers {
     set inst [$block findInst $name]
@@ -514,14 +529,18 @@ foreach name $new_registers {
     join_held_net [$inst findITerm CLK] [[$flop findITerm CLK] getNet]
     join_held_net [$inst findITerm SE] [[$flop findITerm SE] getNet]
     set output [[$flop findITerm QN] getNet]
-    set path [lmap term [$output getITerms] { expr {[$term isInputSignal] && [scan_path $term] ? $term : [continue]} }]
-    if {[llength $path] != 1} { error "functional_eco: [$flop getName] has [llength $path] scan paths" }
-    set term [lindex $path 0]
+    while 1 {
+        set path [lmap term [$output getITerms] { expr {[$term isInputSignal] && [scan_path $term] ? $term : [continue]} }]
+        if {[llength $path] != 1} { error "functional_eco: [$output getName] has [llength $path] scan paths" }
+        set term [lindex $path 0]
+        if {[scan_only $term]} break
+        set output [[[$term getInst] findITerm Y] getNet]
+    }
     $term disconnect
     join_held_net $term [[$inst findITerm QN] getNet]
     join_held_net [$inst findITerm SI] $output
     dict set chains $chain [linsert [dict get $chains $chain] [expr {[lsearch [dict get $chains $chain] $flop] + 1}] $inst]
-    puts "functional_eco: $name stitched into chain $chain after [$flop getName], on its clock leaf"
+    puts "functional_eco: $name stitched into chain $chain after [$flop getName] at [$output getName], on its clock leaf"
 }
 foreach chain [dict keys $chains] {
     lappend chain_lengths [llength [dict get $chains $chain]]
