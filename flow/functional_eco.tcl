@@ -494,9 +494,30 @@ proc scan_only {term} {
     return 1
 }
 
+# Find the released flop of a clock nearest to a cell
+proc nearest_flop {inst clock} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach flop [[ord::get_db_block] getInsts] {
+        if {$flop eq $inst || ![string match SDF* [[$flop getMaster] getName]]} continue
+        if {[[$flop findITerm CLK] getNet] eq "NULL"} continue
+        if {[clock_class [$flop getName]] ne $clock} continue
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "functional_eco: no released flop shares the clock of [$inst getName]" }
+    return $best
+}
+
 # Stitch each new register into a shortest chain of its clock domain, right
-# after the chain's nearest flop of the same clock, and clock it from that
-# flop's leaf. The new flop takes over the part of the scan path that
+# after the chain's nearest flop of the same clock. Clock it, and take its
+# scan enable, from the leaves of the nearest flop of the same clock on any
+# chain, since a balanced chain can lie far off. The new flop takes over the part of the scan path that
 # serves scan alone, delay cells included, so both scan links keep the
 # released skew. A hold buffer whose output also reaches a data input stays
 # in front of the new flop, since moving it would change that function.
@@ -526,8 +547,9 @@ foreach name $new_registers {
     if {$best eq ""} { error "functional_eco: no chain takes $name" }
     lassign $best chain flop
 
-    join_held_net [$inst findITerm CLK] [[$flop findITerm CLK] getNet]
-    join_held_net [$inst findITerm SE] [[$flop findITerm SE] getNet]
+    set neighbour [nearest_flop $inst $clock]
+    join_held_net [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+    join_held_net [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
     set output [[$flop findITerm QN] getNet]
     while 1 {
         set path [lmap term [$output getITerms] { expr {[$term isInputSignal] && [scan_path $term] ? $term : [continue]} }]
@@ -540,7 +562,7 @@ foreach name $new_registers {
     join_held_net $term [[$inst findITerm QN] getNet]
     join_held_net [$inst findITerm SI] $output
     dict set chains $chain [linsert [dict get $chains $chain] [expr {[lsearch [dict get $chains $chain] $flop] + 1}] $inst]
-    puts "functional_eco: $name stitched into chain $chain after [$flop getName] at [$output getName], on its clock leaf"
+    puts "functional_eco: $name stitched into chain $chain after [$flop getName] at [$output getName], clocked beside [$neighbour getName]"
 }
 foreach chain [dict keys $chains] {
     lappend chain_lengths [llength [dict get $chains $chain]]

@@ -38,10 +38,10 @@ reason = "the bypass patch removes the dead gates of the cones it replaces and a
 
 # Size of the patch: 5 registers and 85 gates whose structure the layout
 # lacks, 16 buffers that the slew repair puts on the patch's own nets (a
-# copied gate's fanout and the scan links of a new register), three delay
-# cells for the hold of a new register, 77 dead gates, and 286 nets with
-# new pins and beside them that the router reroutes; each bound leaves a
-# few cells for a rebuilt base
+# copied gate's fanout and the scan links of a new register), 77 dead
+# gates, and 281 nets with new pins and beside them that the router
+# reroutes; each bound leaves a few cells for a rebuilt base, whose new
+# registers may need delay cells for hold
 [[goal]]
 figure = "cells_added"
 max = 112
