@@ -19,18 +19,16 @@ Bypass) by an ECO on release 1.0's routed layout. The outline, the pins and
 their order, the bumps, the supply grid, the placement of every cell that
 the patch did not replace and the clock tree are those of release 1.0, so a
 floorplan built for release 1.0 takes release 1.1 unchanged. The patch adds
-93 cells (85 gates, 5 registers and 3 delay cells for hold) and removes 77 in
-pass control (run 25). On release 1.0's first layout the sign-off's slack,
-power and IR figures were those of release 1.0 within their rounding
-(:doc:`../runs/r14_bypass_eco`); the ECO on the layout with the mended
-demapper has not been signed off. Take
-the release 1.1 views from ``build/crozon_bypass/views/``, which ``make
+106 cells (85 gates, 5 registers and 16 buffers for slew) and removes 77 in
+pass control (run 26). Its sign-off's slack, power and IR figures are
+those of release 1.0 within their rounding (:doc:`../runs/r26_release_1_5_signoff`).
+Take the release 1.1 views from ``build/crozon_bypass/views/``, which ``make
 eco-views`` writes with the same names as release 1.0's in
 ``build/crozon/views/``. The netlist, SPEF,
 GDS, Liberty models and scan chain table change, and the mean clock
 arrival in the SDC views moves by 0.2 ps at most. The LEF abstract does not
 change. Five ``clk`` flops join the scan chains, one each in chains 10 to
-14, which then hold 1,067 flops as chains 0 to 9 do (run 25).
+14, which then hold 1,067 flops as chains 0 to 9 do (run 26).
 
 Release 1.2
 -----------

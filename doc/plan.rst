@@ -133,9 +133,9 @@ nearer ring's point with both its neighbours (:doc:`../runs/r25_demapper_mend`).
 .. include:: unit_size.inc
 
 The spare cells of release 1.4's base (Spare cells, below) are no part of
-the logic and are counted apart: 1,372 cells in 98 groups, beside 118,657
-other instances in the base of run 22 (macros included, taps and fill left
-out); the base has not been counted again since the demapper was mended.
+the logic and are counted apart: 1,372 cells in 98 groups, beside 122,371
+other cells in the base of run 26 (taps, fill, decaps and macros left
+out).
 
 ``LANES`` stays at 5. The frame buffer keeps every entry on a ten-symbol
 word and every group of five symbols inside one entry, which four lanes

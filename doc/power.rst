@@ -13,10 +13,9 @@ placeholders, so the stated 8 mW of each 256x256 macro and 2 mW of each
 figure on this page is therefore an estimate.
 
 Release 1.0 takes 179.4 mW with the mended demapper (run 25), against
-175.6 mW before (run 13). The low-power derivative ``crozon_low_power``
-took 135.6 mW, against its goal of at most 145 mW (run 16), on its layout
-before the mend. Its layout with the mended demapper has not been measured,
-so the figures below are run 16's.
+175.6 mW before (run 13), and release 1.1 takes the same 179.4 mW (run
+26). The low-power derivative ``crozon_low_power`` takes 137.9 mW, against
+its goal of at most 145 mW (run 26).
 
 Clock gating
 ------------
@@ -33,7 +32,7 @@ in few cycles are clocked only when they are loaded.
    item                       release 1.1     ``crozon_low_power``
    ========================== =============== ====================
    clock gates                7               51
-   flops behind a gate        7,139 (42.1%)   13,669 (80.7%)
+   flops behind a gate        7,479 (43.3%)   14,009 (81.1%)
    macros behind a gate       1 of 12         12 of 12
    ========================== =============== ====================
 
@@ -42,27 +41,27 @@ from the workload run's activity on the gate's enable pin. The frame being
 estimated is in buffer 0 (macros 0 to 4), and the next frame is written to
 buffer 1 (macros 5 to 9).
 
-.. table:: Enable duty over the peak window (run 16)
+.. table:: Enable duty over the peak window (run 26)
 
-   ================================= ===== ========== ==============
-   gate                              gates behind     enable duty
+   ================================= ===== ============ ==============
+   gate                              gates behind       enable duty
                                            each
-   ================================= ===== ========== ==============
-   frame-buffer macros 0 to 4        5     1 macro    9.8%
-   frame-buffer macros 5 to 9        5     1 macro    1.0%
-   slot-sum macro                    1     1 macro    11.2%
-   track macro                       1     1 macro    16.9%
-   read registers of macros 0 to 4   5     240 flops  9.8%
-   read registers of macros 5 to 9   5     240 flops  0%
-   frame-buffer write register       1     248 flops  5.0%
-   writer output word                1     252 flops  5.0%
-   output store entries              15    140 flops  0%
-   descriptor copy                   1     378 flops  0%
-   descriptor registers              4     288 flops  0%
-   derotator lanes (release 1.0)     1     1,766      100%
-   demapper lanes (release 1.0)      5     969-1,090  100%
-   phase detector (release 1.0)      1     407        100%
-   ================================= ===== ========== ==============
+   ================================= ===== ============ ==============
+   frame-buffer macros 0 to 4        5     1 macro      9.8%
+   frame-buffer macros 5 to 9        5     1 macro      1.0%
+   slot-sum macro                    1     1 macro      11.2%
+   track macro                       1     1 macro      16.9%
+   read registers of macros 0 to 4   5     240 flops    9.8%
+   read registers of macros 5 to 9   5     240 flops    0%
+   frame-buffer write register       1     248 flops    5.0%
+   writer output word                1     252 flops    5.0%
+   output store entries              15    140 flops    0%
+   descriptor copy                   1     378 flops    0%
+   descriptor registers              4     288 flops    0%
+   derotator lanes (release 1.0)     1     1,766        100%
+   demapper lanes (release 1.0)      5     1,037-1,158  100%
+   phase detector (release 1.0)      1     407          100%
+   ================================= ===== ============ ==============
 
 The output store, the descriptor copy and the descriptor registers are
 loaded only in pass 5, at a frame's start and by register writes, so their
@@ -78,23 +77,23 @@ rows.
 
    ====================================== ============= ====================
    share                                  release 1.1   ``crozon_low_power``
-                                          (run 15)      (run 16)
+                                          (run 26)      (run 26)
    ====================================== ============= ====================
    macros, stated 8 mW and 2 mW           84.0 mW       84.0 mW
    macros, what their views charge        34.1 mW       3.9 mW
-   registers                              25.9 mW       18.7 mW
-   other cells                            21.4 mW       20.6 mW
-   clock tree and clock gates             10.2 mW       8.4 mW
-   total                                  175.6 mW      135.6 mW
+   registers                              27.1 mW       19.6 mW
+   other cells                            22.9 mW       22.2 mW
+   clock tree and clock gates             11.2 mW       8.3 mW
+   total                                  179.4 mW      137.9 mW
    of it leakage                          1.8 mW        1.8 mW
    ====================================== ============= ====================
 
-Of the saving of 40.0 mW, 30.2 mW is the clock-edge energy that the SRAM
+Of the saving of 41.5 mW, 30.2 mW is the clock-edge energy that the SRAM
 views charge (1.345 pJ an edge, 2.69 mW a macro at 1 GHz). That figure rests
 on the placeholder views, which the specification replaces by the stated
 macro powers, so it may not hold for the real memories. Without it, the
-standard cells alone save 9.8 mW, from 57.5 mW to 47.7 mW (17%): 7.2 mW in
-the registers, 1.8 mW in the clock tree and 0.8 mW in other cells.
+standard cells alone save 11.2 mW, from 61.2 mW to 50.0 mW (18%): 7.5 mW in
+the registers, 2.9 mW in the clock tree and 0.7 mW in other cells.
 
 Power by unit
 -------------
@@ -108,18 +107,19 @@ macro powers are left out.
 
    ============================= ============= ====================
    unit                          release 1.1   ``crozon_low_power``
+                                 (run 26)      (run 26)
    ============================= ============= ====================
-   frame buffers (``u_buffer``)  37.2 mW       6.9 mW
-   demapper lanes                26.6 mW       26.8 mW
-   derotator lanes               7.6 mW        7.6 mW
-   track estimator               4.7 mW        2.3 mW
-   output stream                 4.2 mW        1.2 mW
-   phase detector                4.1 mW        1.9 mW
-   pass control                  2.7 mW        2.0 mW
-   frame writer                  1.5 mW        1.4 mW
+   frame buffers (``u_buffer``)  37.4 mW       6.9 mW
+   demapper lanes                29.4 mW       28.8 mW
+   derotator lanes               7.9 mW        7.7 mW
+   track estimator               4.7 mW        2.2 mW
+   output stream                 4.3 mW        1.2 mW
+   phase detector                4.2 mW        2.0 mW
+   pass control                  2.8 mW        2.4 mW
+   frame writer                  1.5 mW        1.3 mW
    AXI4-Lite registers           1.1 mW        0.2 mW
-   the rest                      1.9 mW        1.4 mW
-   total                         91.6 mW       51.6 mW
+   the rest                      2.2 mW        1.3 mW
+   total                         95.4 mW       53.9 mW
    ============================= ============= ====================
 
 The demapper and derotator lanes now take two thirds of what is left. They
@@ -138,18 +138,19 @@ pin and feeds it from the macro tree, and keeps the leads of release 1.0
 
    ============================== ============= ====================
    figure                         release 1.0   ``crozon_low_power``
-                                  (run 13)      (run 16)
+                                  (run 25)      (run 26)
    ============================== ============= ====================
-   setup slack at SS, functional  +16.5 ps      +14.9 ps
-   hold slack at FF               +4.6 ps       +5.5 ps
-   hold slack at SS               +21.5 ps      +19.3 ps
-   static IR at 1.25 x peak, VDD  1.27%         1.01%
-   static IR at 1.25 x peak, VSS  1.32%         1.23%
+   setup slack at SS, functional  +13.4 ps      +20.6 ps
+   hold slack at FF               +5.6 ps       +8.2 ps
+   hold slack at SS               +11.4 ps      +10.7 ps
+   static IR at 1.25 x peak, VDD  1.33%         1.16%
+   static IR at 1.25 x peak, VSS  1.35%         1.23%
    ============================== ============= ====================
 
-The derivative's worst setup path runs from ``rst_n`` to the enable of an
-output-store gate, and its worst hold path is a scan link into a
-frame-buffer read register. The IR figures come from the project's own check
+The derivative's worst setup path at SS runs inside pass control (from
+``u_control.arc_radius`` to ``u_control.product``), its worst hold path at
+FF between two registers of a demapper lane, and its worst hold path at SS
+from a frame-buffer macro to its read register. The IR figures come from the project's own check
 (``make lp-checks``), which puts the stated macro powers in place of the
 views' and scales every instance to 1.25 times its peak power.
 
@@ -160,25 +161,25 @@ Release 1.3, the speed grade ``crozon_fast``, has release 1.2's RTL and
 clock gates and runs ``clk`` at 909 ps. Its power check simulates the
 ``workload`` run at the bench's 908 ps clock (run 20), with the same peak
 window in cycles (17,364 to 21,273 ns). There is no power goal for the
-grade. It takes 142.7 mW, 7.0 mW more than release 1.2 at 1.0 GHz. The
-dynamic power rises about with the clock, and the cells that the grade's
-synthesis and repair made faster add to it: 16.8% of its instances are
-SLVT, against 8.3% in release 1.2.
+grade. It takes 143.9 mW, 6.0 mW more than release 1.2 at 1.0 GHz (run
+26). The power beside the stated macro powers rises by 11%, about as the
+clock does, and 14.0% of the grade's instances are SLVT, against 15.3% in
+release 1.2.
 
 .. table:: Power at peak load by share, release 1.2 at 1.0 GHz and the grade at 1.1 GHz (estimate)
 
    ====================================== ==================== ====================
    share                                  ``crozon_low_power`` ``crozon_fast``
-                                          (run 16)             (run 20)
+                                          (run 26)             (run 26)
    ====================================== ==================== ====================
    macros, stated 8 mW and 2 mW           84.0 mW              84.0 mW
-   macros, what their views charge        3.9 mW               4.2 mW
-   registers                              18.7 mW              21.2 mW
-   other cells                            20.6 mW              24.1 mW
-   clock tree and clock gates             8.4 mW               9.3 mW
-   total                                  135.6 mW             142.7 mW
-   of it leakage                          1.8 mW               1.9 mW
-   SLVT share of instances                8.3%                 16.8%
+   macros, what their views charge        3.9 mW               4.1 mW
+   registers                              19.6 mW              21.6 mW
+   other cells                            22.2 mW              24.7 mW
+   clock tree and clock gates             8.3 mW               9.4 mW
+   total                                  137.9 mW             143.9 mW
+   of it leakage                          1.8 mW               1.8 mW
+   SLVT share of instances                15.3%                14.0%
    ====================================== ==================== ====================
 
 .. table:: Power at peak load by unit, without the stated macro powers (estimate)
@@ -186,37 +187,38 @@ SLVT, against 8.3% in release 1.2.
    ============================= ==================== ===============
    unit                          ``crozon_low_power`` ``crozon_fast``
    ============================= ==================== ===============
-   demapper lanes                26.8 mW              31.0 mW
-   derotator lanes               7.6 mW               8.8 mW
-   frame buffers (``u_buffer``)  6.9 mW               7.2 mW
-   pass control                  2.0 mW               2.5 mW
-   track estimator               2.3 mW               2.5 mW
-   phase detector                1.9 mW               1.9 mW
-   frame writer                  1.4 mW               1.5 mW
-   output stream                 1.2 mW               1.4 mW
+   demapper lanes                28.8 mW              32.4 mW
+   derotator lanes               7.7 mW               8.6 mW
+   frame buffers (``u_buffer``)  6.9 mW               7.4 mW
+   pass control                  2.4 mW               2.5 mW
+   track estimator               2.2 mW               2.5 mW
+   phase detector                2.0 mW               1.9 mW
+   frame writer                  1.3 mW               1.5 mW
+   output stream                 1.2 mW               1.3 mW
    AXI4-Lite registers           0.2 mW               0.2 mW
-   the rest                      1.4 mW               1.6 mW
-   total                         51.6 mW              58.7 mW
+   the rest                      1.3 mW               1.6 mW
+   total                         53.9 mW              59.9 mW
    ============================= ==================== ===============
 
 .. table:: Margins at sign-off, release 1.2 at 1.0 GHz and the grade at 1.1 GHz
 
    ============================== ==================== ====================
    figure                         ``crozon_low_power`` ``crozon_fast``
-                                  (run 16)             (run 20)
+                                  (run 26)             (run 26)
    ============================== ==================== ====================
-   setup slack at SS, functional  +14.9 ps             +16.3 ps
-   setup slack at FF, functional  +110.5 ps            +42.2 ps
-   hold slack at FF               +5.5 ps              +5.1 ps
-   hold slack at SS               +19.3 ps             +6.4 ps
-   static IR at 1.25 x peak, VDD  1.01%                1.11%
-   static IR at 1.25 x peak, VSS  1.23%                1.30%
+   setup slack at SS, functional  +20.6 ps             +10.4 ps
+   setup slack at FF, functional  +111.5 ps            +42.3 ps
+   hold slack at FF               +8.2 ps              +8.5 ps
+   hold slack at SS               +10.7 ps             +20.1 ps
+   static IR at 1.25 x peak, VDD  1.16%                1.13%
+   static IR at 1.25 x peak, VSS  1.23%                1.18%
    ============================== ==================== ====================
 
-The grade's worst setup path at both corners is the feed-through from
-``rst_n`` to ``s_axis_tready``, and the worst register path at SS has
-+45.5 ps. Its worst hold paths are a scan link at FF and a frame-buffer
-read at SS, where the macros' clock lead is taken from hold. The IR figures
+The grade's worst setup path at SS runs from ``m_axis_tready`` to the
+output store's count (``u_output.stored``), and at FF it is the
+feed-through from ``rst_n`` to ``s_axis_tready``. Its worst hold paths are
+between two registers of a demapper lane at FF and a frame-buffer read at
+SS, where the macros' clock lead is taken from hold. The IR figures
 come from the project's own check (``make fast-checks``) at 1.25 times the
 grade's own peak power, within the 3% per rail that the grade must keep.
 
