@@ -46,7 +46,7 @@ In the base, ``u_control.lane_tag[28]`` drives the hold buffer
 buffer, the next scan input. The stitch took the first buffer for part of
 the scan link and moved it behind the new register, which then drove that
 data input. The stitch now walks the scan path from the flop to the first
-load that serves scan alone and cuts the link there, so the shared buffer
+load that serves scan alone and cuts the link there, so that buffer
 stays in front of the new register. The same fault was in run 25's ECO,
 whose equivalence had not been run.
 
