@@ -218,7 +218,7 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 94,844 cells after synthesis, 55.2% of the core less the macros
    * - :doc:`r26_release_1_5_signoff`
-     - bypass ECO mended (slew repair of its nets, scan cut, clock leaf); whole sign-offs with ``--record`` of the ECO, the derivative, the grade, the base and the change; four ``SIGNOFF PASS``, the derivative failing only ``record`` on a stale pending row
+     - bypass ECO mended (slew repair of its nets, scan cut, clock leaf); whole sign-offs with ``--record`` of the ECO, the derivative, the grade, the base and the change, all ``SIGNOFF PASS``
      - +13.3, +20.6, +10.4, +11.9, +11.9
      - 0
      - +5.6, +8.2, +8.5, +7.7, +7.7 (FF)

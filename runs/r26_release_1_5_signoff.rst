@@ -85,13 +85,13 @@ Its ``cells_added`` goal is 112 now (95 before), for the 16 buffers.
 Sign-off
 --------
 
-The five runs ended as follows::
+The five runs ended as follows (the derivative's second run, below)::
 
    SIGNOFF PASS crozon_bypass: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS crozon_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS crozon_fast_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS crozon_fast_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL crozon_low_power (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS crozon_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Each took 85 to 95 minutes on five threads, with its own checks beside it. The memory watch gave peaks of
 22.2 GB (base) to 24.7 GB (change) a sign-off, and 39.4 GB for the machine
@@ -121,8 +121,8 @@ The derivative's first run failed only its ``record`` item, on the
            fail pending/*: nothing fails under the pending row crozon_low_power:record: remove the row
 
 The bypass ECO's run that failed the clock checks failed the same way. The
-five record rows were taken out, and the derivative was run again; that
-run had not ended when this record was written.
+five record rows were taken out, and the derivative was run again, with
+the result above.
 
 Each layout's own checks (clock slew, IR at 1.25 times peak, skew and
 latency, SLVT share, utilization, scan shift, four-state reset and BIST on

@@ -14,13 +14,10 @@ macros and its own power grid fed from package bumps.
 <img src="runs/r25_layout.png" width="300" alt="Layout of crozon, release 1.5">
 
 **Status: release 1.5, with the soft demapper mended in all six layouts.
-Five layouts pass the sign-off command (`SIGNOFF PASS`, with `--record`),
-`crozon` in run 25 and the bypass ECO, the grade, the base and the metal
-change in run 26, and all six pass the project's own eight checks. The
-derivative's run passed every item but `record`, which failed on a stale
-`signoff/pending` row, now removed; its second run had not ended when this
-was written. The design is not yet signed off as a whole: one `make
-signoff` of all six from a clean checkout has not been made, the
+Each layout passes the sign-off command (`SIGNOFF PASS`, with `--record`),
+`crozon` in run 25 and the other five in run 26, and each passes the
+project's own eight checks. The design is not yet signed off as a whole:
+one `make signoff` of all six from a clean checkout has not been made, the
 grade's Liberty views read `m_axis_tready`'s setup about 3 ps optimistic
 (a fault of the layout tool's model writer, a `tool:` row in
 `signoff/pending`), and the metal change leaves two sites of the south
@@ -51,8 +48,7 @@ releases 1.0 to 1.4 are otherwise unchanged.
 
 ## Targets and results
 
-All figures come from the sign-offs of release 1.5's layouts (the
-derivative's from its run that failed only `record`), `crozon`'s
+All figures come from the sign-offs of release 1.5's layouts, `crozon`'s
 in run 25 ([run 25](runs/r25_demapper_mend.rst)) and the others' in run 26
 ([run 26](runs/r26_release_1_5_signoff.rst)); `crozon_fast` and the
 layouts built on it are timed at 909 ps, the others at 1,000 ps. Figures
