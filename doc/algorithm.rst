@@ -177,11 +177,16 @@ The term is zero where the rings' points are aligned, and it cancels over
 the points of a constellation in which every ring's offset, less one angle
 common to all rings, is a multiple of half its spacing, since every point
 then has a mirror image. On such a constellation a noise-free frame whose
-pilots give its phase exactly comes out on its points at every s. The
-CORDIC's rounding can break the mirror: with the radii of the model
-channel's 64APSK and ring 1 turned so that ring 0's points lie midway
+pilots give its phase exactly comes out on its points at every s within the
+bound of Limits of the method. Beyond it, a point that lies midway between
+two points of the other ring turns the detector's gain on its ring negative.
+Such a symbol keeps only the nearer of those two points as its fourth
+candidate, and a small turn either way moves that point to the far side of
+the symbol, so its term opposes the turn. The mirror images then balance
+only at the exact phase, and that balance is unstable. With the radii of the
+model channel's 64APSK and ring 1 turned so that ring 0's points lie midway
 between its points, a noise-free frame ends 0.08 of the outer ring's half
-spacing off at s = 13.
+spacing off at s = 13, against a bound of s <= 10.
 On other constellations the term can move a track off its points at large s
 (Limits of the method).
 
@@ -247,8 +252,13 @@ gain falls to about a tenth where ``L[k]^2 >> s`` is near 30, so passes 2 to
 4 then correct a track only slowly and frames without pilots follow a
 frequency offset badly. Choose s within that bound: s <= 10 for the 64APSK
 and s <= 7 for the 256APSK of the model's channel, which use 9 and 7. A
-constellation whose rings' offsets are not multiples of half their spacing
-can also end off its points at large s: a 4+8 one with a noise of 10 per
+constellation whose rings' offsets are not multiples of half their spacing,
+or one in which a ring's points lie midway between those of the next ring
+(as rings 0 and 1 of 64APSK 8+16+20+20), can also end off its points beyond
+the bound. In the reference model, 256APSK with eight rings of 32 points
+(radii 350 to 1540), offset by 0 and half a spacing in turn, ended 0.4 of
+the outer ring's half spacing off at s = 12 and within 0.03 of it at s <= 9,
+against a bound of s <= 6. A 4+8 constellation with a noise of 10 per
 component ended 0.02 turn off at s = 14, and on its points at s <= 9.
 
 The tail after the last pilot block follows the last segment's slope, so
