@@ -191,9 +191,10 @@ signoff: finish eco-finish lp-finish fast-finish spares-finish metal-finish
 # parts write their own at the same time.
 signoff-released:
 	@status=0; \
-	( $(MAKE) --no-print-directory own-checks && $(MAKE) --no-print-directory views-check VIEWS_ALONE=1 \
-		&& $(MAKE) --no-print-directory docs && $(MAKE) --no-print-directory ir-page IR_RUN=$(RUN_RECORD) \
-		&& $(MAKE) --no-print-directory picture ) > build/logs/own_released.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory own-checks || steps=1; \
+		$(MAKE) --no-print-directory views-check VIEWS_ALONE=1 || steps=1; \
+		$(MAKE) -k --no-print-directory docs ir-page picture IR_RUN=$(RUN_RECORD) || steps=1; \
+		exit $$steps ) > build/logs/own_released.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-released: a step of build/logs/own_released.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK" build/logs/own_released.log; \
@@ -201,8 +202,9 @@ signoff-released:
 
 signoff-bypass:
 	@status=0; \
-	( $(MAKE) --no-print-directory eco-checks && $(MAKE) --no-print-directory eco-views eco-equiv eco-picture ) \
-		> build/logs/own_bypass.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory eco-checks || steps=1; \
+		$(MAKE) -k --no-print-directory eco-views eco-equiv eco-picture || steps=1; \
+		exit $$steps ) > build/logs/own_bypass.log 2>&1 & own=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-bypass: a step of build/logs/own_bypass.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_bypass.log; \
@@ -210,8 +212,9 @@ signoff-bypass:
 
 signoff-low_power:
 	@status=0; \
-	( $(MAKE) --no-print-directory lp-checks && $(MAKE) --no-print-directory lp-views lp-equiv lp-picture lp-lockstep ) \
-		> build/logs/own_low_power.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory lp-checks || steps=1; \
+		$(MAKE) -k --no-print-directory lp-views lp-equiv lp-picture lp-lockstep || steps=1; \
+		exit $$steps ) > build/logs/own_low_power.log 2>&1 & own=$$!; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) $(LP_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-low_power: a step of build/logs/own_low_power.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^LOCKSTEP " build/logs/own_low_power.log; \
@@ -219,8 +222,9 @@ signoff-low_power:
 
 signoff-fast:
 	@status=0; \
-	( $(MAKE) --no-print-directory fast-checks && $(MAKE) --no-print-directory fast-views fast-equiv fast-picture ) \
-		> build/logs/own_fast.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory fast-checks || steps=1; \
+		$(MAKE) -k --no-print-directory fast-views fast-equiv fast-picture || steps=1; \
+		exit $$steps ) > build/logs/own_fast.log 2>&1 & own=$$!; \
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_THREADS) $(FAST_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-fast: a step of build/logs/own_fast.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:" build/logs/own_fast.log; \
@@ -228,8 +232,9 @@ signoff-fast:
 
 signoff-spares:
 	@status=0; \
-	( $(MAKE) --no-print-directory spares-checks && $(MAKE) --no-print-directory spares-views spares-equiv spares-picture \
-		spares-report ) > build/logs/own_spares.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory spares-checks || steps=1; \
+		$(MAKE) -k --no-print-directory spares-views spares-equiv spares-picture spares-report || steps=1; \
+		exit $$steps ) > build/logs/own_spares.log 2>&1 & own=$$!; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) $(SPARES_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-spares: a step of build/logs/own_spares.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^spare_report: \(PASS\|FAIL\)" build/logs/own_spares.log; \
@@ -237,8 +242,9 @@ signoff-spares:
 
 signoff-metal:
 	@status=0; \
-	( $(MAKE) --no-print-directory metal-checks && $(MAKE) --no-print-directory metal-views metal-equiv metal-picture \
-		metal-report metal-layers ) > build/logs/own_metal.log 2>&1 & own=$$!; \
+	( steps=0; $(MAKE) --no-print-directory metal-checks || steps=1; \
+		$(MAKE) -k --no-print-directory metal-views metal-equiv metal-picture metal-report metal-layers || steps=1; \
+		exit $$steps ) > build/logs/own_metal.log 2>&1 & own=$$!; \
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(METAL_SIGNOFF_ARGS) || status=1; \
 	wait $$own || { status=1; echo "make signoff-metal: a step of build/logs/own_metal.log failed"; }; \
 	grep "OWN_CHECKS\|VIEWS_CHECK\|^equiv:\|^spare_report: \(PASS\|FAIL\)" build/logs/own_metal.log; \
