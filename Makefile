@@ -163,19 +163,25 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECKS=$(ECO_CHECKS) XCHECK_RTL="$(ECO_R
 # sign-off's threads.
 SIGNOFF_LANES ?= "spares released low_power" "bypass fast metal"
 SIGNOFF_THREADS ?= 4
+
+# Start the lanes SIGNOFF_LANE_DELAY seconds apart. Every sign-off also peaks
+# about 13 minutes in, and the base's and the ECO's first peaks together took
+# the machine to 47.0 GB and the base's sign-off was killed for memory
+# (run 27).
+SIGNOFF_LANE_DELAY ?= 1200
 SIGNOFF_PARTS := released bypass low_power fast spares metal
 .PHONY: signoff-released signoff-bypass signoff-low_power signoff-fast signoff-spares signoff-metal
 signoff: finish eco-finish lp-finish fast-finish spares-finish metal-finish
 	@status=0; mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
 	python3 scripts/memory_watch.py build/logs/signoff_memory.tsv & watch=$$!; \
-	lanes=""; \
+	lanes=""; delay=0; \
 	for lane in $(SIGNOFF_LANES); do \
-		( for part in $$lane; do \
+		( sleep $$delay; for part in $$lane; do \
 			echo "make signoff: $$part, log build/logs/signoff_$$part.log"; \
 			$(MAKE) --no-print-directory signoff-$$part > build/logs/signoff_$$part.log 2>&1; \
 			echo $$? > build/logs/signoff_$$part.status; \
 		done ) & \
-		lanes="$$lanes $$!"; \
+		lanes="$$lanes $$!"; delay=$$((delay + $(SIGNOFF_LANE_DELAY))); \
 	done; \
 	wait $$lanes; kill $$watch; wait $$watch 2>/dev/null; \
 	python3 scripts/memory_watch.py --summary build/logs/signoff_memory.tsv || status=1; \
