@@ -27,6 +27,10 @@ SIM = poppy sim
 EQUIV = eqcheck --config
 EQUIV_PLACED = THREADS=$(THREADS) tools/equiv.sh
 
+# Parasitics of a routed layout for the clock checks, from a DEF, by the
+# extraction that the sign-off runs
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 # Layout pictures, from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
