@@ -100,8 +100,16 @@ clock_results = $(foreach mode,$(1),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/
 $(CHECKS)/clocks/database: FORCE
 	$(call database_record,$(CLOCK_DB))
 
-$(CHECKS)/clocks/%.txt: $(CHECKS)/clocks/database scripts/clock_tree.tcl scripts/check_common.tcl $(CLOCK_SDC)/func.sdc $(CLOCK_SDC)/shift.sdc
-	-env DB=$(CLOCK_DB) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=$(CLOCK_SDC)/$(word 1,$(subst _, ,$*)).sdc \
+# The parasitics come from the DEF written beside the database. A failed
+# extraction leaves no file, which the measurements report.
+CLOCK_DEF ?= $(basename $(CLOCK_DB)).def
+$(CHECKS)/clocks/parasitics.spef: $(CHECKS)/clocks/database scripts/clock_parasitics.tcl
+	-env DEF=$(CLOCK_DEF) SPEF=$@ $(EXTRACT) scripts/clock_parasitics.tcl > $(CHECKS)/clocks/parasitics.log 2>&1
+	@grep "^clock_parasitics:\|^Error" $(CHECKS)/clocks/parasitics.log || true
+
+$(CHECKS)/clocks/%.txt: $(CHECKS)/clocks/database $(CHECKS)/clocks/parasitics.spef scripts/clock_tree.tcl scripts/check_common.tcl \
+		$(CLOCK_SDC)/func.sdc $(CLOCK_SDC)/shift.sdc
+	-env DB=$(CLOCK_DB) SPEF=$(CHECKS)/clocks/parasitics.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SDC=$(CLOCK_SDC)/$(word 1,$(subst _, ,$*)).sdc \
 		RESULT=$@ $(PNR) scripts/clock_tree.tcl > $(CHECKS)/clocks/$*.log 2>&1
 	@grep "^clock_tree:" $(CHECKS)/clocks/$*.log || true
 

@@ -87,13 +87,18 @@ set code [catch {
     # than to the tree
     unset_timing_derate
 
-    # Extract the routed layout, or estimate an unrouted one
+    # Read the routed layout's parasitics, or estimate an unrouted one
+    # The router's own extraction read the derivative's worst tree pin 1.5 ps
+    # under the sign-off's, so a routed layout takes the parasitics that
+    # scripts/clock_parasitics.tcl extracts as the sign-off does.
     set wired 0
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} { incr wired }
     }
     if {$wired} {
-        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        set spef [input_file SPEF]
+        if {[file size $spef] == 0} { error "$spef is empty, and the layout is routed" }
+        read_spef $spef
         record parasitics extracted
     } else {
         estimate_parasitics -placement
