@@ -43,6 +43,37 @@ lassign [layout_state] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 
+# Give the strongest tree buffer to each clock net that reads too slow
+# Where the settings give eco_clock_slew_limit (ps), every tree net with a
+# load over it on the extracted wires gets the first of the tree buffers as
+# its driver. The swap comes ahead of the repairs, so that they time the
+# new tree.
+if {[info exists eco_clock_slew_limit]} {
+    set strongest [lindex $clock_buffers 0]
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set pin [get_pins "[escape [[$term getInst] getName]]/[[$term getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= $eco_clock_slew_limit} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $strongest || $master ni $clock_buffers} {
+            error "eco: [$net getName] reads [format %.1f $worst] ps at its loads, and its driver [$inst getName] is a $master"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $strongest]
+        puts [format "eco: %s drives %s, whose loads read %.1f ps; now a %s" [$inst getName] [$net getName] $worst $strongest]
+        incr resized
+    }
+    puts "eco: $resized clock tree drivers resized for slew over $eco_clock_slew_limit ps"
+}
+
 # Apply the fixes
 # Slew is repaired first where the settings keep a margin under the limits.
 if {[info exists eco_slew_margin]} {
