@@ -349,13 +349,18 @@ buffers reached 66 ps. Tree cells stand at most 48 um apart (45 um in the
 derivative, the grade and the base), because the wire, not the driver, sets
 the slew of a long tree net: at 50 um one second-level net of 102 um gave
 its four buffers 60.5 ps at SS, and at 48 um the worst tree pin reads
-50.2 ps (:doc:`../runs/r25_demapper_mend`). The root of ``clk`` stands in the rows beside
+49.8 ps (:doc:`../runs/r28_low_power_clock_slew`). In the derivative the ECO
+stage also gives the strongest tree buffer to each tree net whose loads read
+over 56 ps. The root of ``clk`` stands in the rows beside
 its pin, so that the tester's BUFx2 in shift mode drives only a short port
 net, where 74 um of it gave 80 ps. ``make clock-slew`` reads the slew at the
 clock ports and at every pin of both trees (buffers, clock gates, muxes,
 register and SRAM clock pins) at SS, TT and FF in both modes, against the
 clock-path limit of each mode's constraints. It fails on a pin over the
-limit, and on constraints that set no clock-path limit.
+limit, and on constraints that set no clock-path limit. A routed layout is
+timed on parasitics extracted from its DEF with the platform's rules and
+via resistances, as the sign-off extracts them, because the layout tool's
+own extraction read the derivative's worst tree pin 1.5 ps lower.
 
 In functional mode ``scan_en`` is held low by case analysis. In shift mode
 it is an input with 4.0 ns of the 10 ns period outside the block, counted

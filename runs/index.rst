@@ -225,6 +225,14 @@ otherwise, and hold is the worst of SS and FF.
      - 0
      - 0
      - ECO: 106 cells added, 77 removed
+   * - :doc:`r28_low_power_clock_slew`
+     - clock checks on the sign-off's extraction; the derivative's ECO gives one tree net a BUFx16f; its sign-off with ``--release``, ``SIGNOFF PASS``
+     - +20.6
+     - 0
+     - +8.2 (FF)
+     - 1 in the ECO's global route, detailed route clean
+     - 0
+     - 1 cell resized; worst tree pin 55.2 ps at SS (60.8 before)
 
 The RTL is frozen at commit f87d01f, after run 2. From there on an RTL
 change needs a reason from a report, a review or a failing test. It changed

@@ -14,9 +14,15 @@ macros and its own power grid fed from package bumps.
 <img src="runs/r25_layout.png" width="300" alt="Layout of crozon, release 1.5">
 
 **Status: release 1.5, with the soft demapper mended in all six layouts.
-Each layout passes the sign-off command (`SIGNOFF PASS`, with `--record`),
-`crozon` in run 25 and the other five in run 26, and each passes the
-project's own eight checks. The design is not yet signed off as a whole:
+Each layout passes the sign-off command (`SIGNOFF PASS`), `crozon` in
+run 25, the derivative in run 28 (with `--release`) and the other four in
+run 26 (with `--record`), and each passes the project's own eight checks.
+Run 28 mended the derivative's clock tree, whose worst pin read 60.8 ps at
+SS on the sign-off's parasitics against the 60 ps clock-path limit. The
+project's clock-slew check had read 59.3 ps on the layout tool's own
+extraction, and now extracts as the sign-off does. The derivative's worst
+tree pin now reads 55.2 ps
+([run 28](runs/r28_low_power_clock_slew.rst)). The design is not yet signed off as a whole:
 one `make signoff` of all six from a clean checkout has not been made, the
 grade's Liberty views read `m_axis_tready`'s setup about 3 ps optimistic
 (a fault of the layout tool's model writer, a `tool:` row in
@@ -49,20 +55,22 @@ releases 1.0 to 1.4 are otherwise unchanged.
 ## Targets and results
 
 All figures come from the sign-offs of release 1.5's layouts, `crozon`'s
-in run 25 ([run 25](runs/r25_demapper_mend.rst)) and the others' in run 26
-([run 26](runs/r26_release_1_5_signoff.rst)); `crozon_fast` and the
+in run 25 ([run 25](runs/r25_demapper_mend.rst)), the derivative's in
+run 28 ([run 28](runs/r28_low_power_clock_slew.rst)) and the others' in
+run 26 ([run 26](runs/r26_release_1_5_signoff.rst)), and every clock tree
+slew from run 28; `crozon_fast` and the
 layouts built on it are timed at 909 ps, the others at 1,000 ps. Figures
 that rest on the SRAM abstracts or the stated macro powers are estimates.
 
 | target | limit | `crozon` | `crozon_bypass` | `crozon_low_power` | `crozon_fast` | `crozon_fast_spares` | `crozon_fast_metal` | check |
 |---|---|---|---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +13.4 ps (func), +1,845 ps (shift) | +13.3 ps (func), +1,845 ps (shift) | +20.6 ps (func), +1,842 ps (shift) | +10.4 ps (func), +1,857 ps (shift) | +11.9 ps (func), +1,854 ps (shift) | +11.9 ps (func), +1,848 ps (shift) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | +5.6 ps at FF, +11.4 ps at SS | +8.2 ps at FF, +10.7 ps at SS | +8.5 ps at FF, +20.1 ps at SS | +7.7 ps at FF, +22.1 ps at SS | +7.7 ps at FF, +22.1 ps at SS | sign-off `slack` |
-| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 7.8 ps | met, port skew 7.7 ps | met, port skew 15.7 ps | met (the same budgets in ps), port skew 13.3 ps | met, port skew 13.9 ps | met, port skew 13.9 ps | sign-off `slack`, `clocks` |
-| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 50.2 ps at SS | met; clock tree 50.2 ps at SS | met; clock tree 59.3 ps at SS | met; clock tree 50.5 ps at SS | met; clock tree 53.6 ps at SS | met; clock tree 53.6 ps at SS | sign-off `electrical`, `clocks`, own `clock-slew` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +11.4 ps at SS | +5.6 ps at FF, +11.4 ps at SS | +8.2 ps at FF, +10.8 ps at SS | +8.5 ps at FF, +20.1 ps at SS | +7.7 ps at FF, +22.1 ps at SS | +7.7 ps at FF, +22.1 ps at SS | sign-off `slack` |
+| port budgets (400, 450, 1,000 ps; scan 4.0 of 10 ns) | met | met, port skew 7.8 ps | met, port skew 7.7 ps | met, port skew 15.6 ps | met (the same budgets in ps), port skew 13.3 ps | met, port skew 13.9 ps | met, port skew 13.9 ps | sign-off `slack`, `clocks` |
+| transition, data and clock paths | 200 ps, 60 ps | met; clock tree 49.8 ps at SS | met; clock tree 49.8 ps at SS | met; clock tree 55.2 ps at SS | met; clock tree 51.6 ps at SS | met; clock tree 53.6 ps at SS | met; clock tree 53.6 ps at SS | sign-off `electrical`, `clocks`, own `clock-slew` |
 | SLVT share of instances | <= 32% | 14.8% | 14.8% | 15.3% | 14.0% | 13.9% | 13.9% | own `slvt-share` |
 | square outline, starting utilization | 54% of core less macros | 55.2%, die 239.76 um square (57,485 um2, goal <= 57,500) | `crozon`'s (frozen) | 53.9%, `crozon`'s die, pins and pin order (frozen) | 55.3%, `crozon`'s die, pins and pin order (frozen) | 55.3%, `crozon`'s die, pins and pin order (frozen) | the base's (frozen) | own `utilization`, sign-off `goals`, `frozen` |
-| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.33%, VSS 1.35% (estimate) | VDD 1.34%, VSS 1.35% (estimate) | VDD 1.16%, VSS 1.23% (estimate) | VDD 1.13%, VSS 1.18% (estimate) | VDD 1.36%, VSS 1.46% (estimate) | VDD 1.36%, VSS 1.46% (estimate) | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
+| static IR at 1.25 x peak power, per rail | <= 3% | VDD 1.33%, VSS 1.35% (estimate) | VDD 1.34%, VSS 1.35% (estimate) | VDD 1.17%, VSS 1.23% (estimate) | VDD 1.13%, VSS 1.18% (estimate) | VDD 1.36%, VSS 1.46% (estimate) | VDD 1.36%, VSS 1.46% (estimate) | own `ir-125`, [IR analysis](doc/ir_analysis.rst) |
 | static IR at peak power | <= 2.4% | 1.31% (estimate) | 1.31% (estimate) | 0.94% (estimate) | 0.90% (estimate) | 1.12% (estimate) | 1.12% (estimate) | sign-off `ir` |
 | longest frame, last input beat to last output beat | <= 16,380 cycles | 11,345 | 11,345 | 11,345 | 11,345 (the derivative's RTL) | 11,345 (the derivative's RTL) | 11,345 (bench at 908 ps) | bench `throughput` |
 | pass turnaround | <= 60 cycles | 55 at worst, for frames that end 37 to 46 symbols after a pilot block starts (such as 1,567 symbols with pilots, `m_axis_tready` high), over 3,060 frame shapes; 33 for frames that end away from a pilot block | as `crozon` | as `crozon` | as `crozon` | as `crozon` | as `crozon` | `TURNAROUND_MAX`, `scripts/turnaround_sweep.py` |
@@ -84,7 +92,10 @@ layouts ([run 25](runs/r25_demapper_mend.rst)). The pass turnaround was
 swept over 3,060 frame shapes (`scripts/turnaround_sweep.py`, run 25).
 The bypass ECO on the new layout now repairs slew on its own nets, cuts a
 scan link only where the link serves scan alone, and clocks each new
-register from its nearest leaf (run 26).
+register from its nearest leaf (run 26). The clock-slew check times a routed
+layout on parasitics extracted as the sign-off extracts them, and the
+derivative's ECO stage resizes the driver of a tree net whose loads read
+over 56 ps (run 28).
 
 Closed before: the bypass bit and its ECO (release 1.1, design review rows
 22 to 28), the power recovery and its lockstep run against release 1.1
